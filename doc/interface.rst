@@ -126,11 +126,12 @@ index   name                access contents
 0x0A    ``NAK_SENT``        RC     NAK handshakes sent
 0x0B    ``REPLAYS``         RC     go-back-N replays started (NAK or time-out)
 0x0C    ``SCRUB_REWRITES``  RC     replay entries rewritten by the scrubber
-0x0D    ``LOST``            RC     lost flits sent or received, and restarts that discarded flits
+0x0D    ``LOST``            RC     lost flits sent or received, and flits discarded by a restart
 0x0E    ``HOST_DROPPED``    RC     host packets dropped
 0x0F    ``SCRUB_PASS``      RO     [15:0] core cycles of the last complete scrub pass,
                                    [31:16] scrub passes completed
-0x10    ``INJECT``          WO     [8:0] first flit bit, [12:9] bit count (0 to 8); self-clearing
+0x10    ``INJECT``          WO     [8:0] first flit bit, [12:9] bit count (0 to 8, a larger
+                                   count inverts nothing); self-clearing
 ======= =================== ====== ============================================================
 
 Counters (RC) are 16 bits, saturate at 0xFFFF and clear on a write of any

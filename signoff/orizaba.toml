@@ -36,3 +36,8 @@ sdc = ["flow/constraints/orizaba_scan.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/constraints/orizaba_bist.sdc"]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_link_tx_*/pad", "u_pad_host_tx_*/pad", "u_pad_alarm/pad", "u_pad_bist_done/pad"]
+reason = "the 16 mA output pad's Liberty limits its pin to 2.1 pF, below the 10 pF board load, while its tables reach 15 pF"

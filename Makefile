@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+NUM_THREADS ?= 4
+SIGNOFF_CONFIG := signoff/orizaba.toml
+BUILD := build
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help test ci-signoff decoder-bench voter-check bench early floorplan-check signoff
+
+help:
+	@echo "make test            the CI set: lock, design, bench, mutants, decoder bench, flow to global placement, early sign-off, floorplan check"
+	@echo "make bench           the top-level bench on the RTL (all runs)"
+	@echo "make decoder-bench   the decoder's unit bench and its latency"
+	@echo "make synth floorplan place   the flow stages"
+	@echo "make model           the Murphi models (outside CI)"
+	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off"
+
+# FUNCTION
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+bench:
+	bash tb/run.sh
+
+decoder-bench:
+	bash tests/decoder/run.sh
+
+# EARLY SIGN-OFF ON THE PLACED DATABASE
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+
+floorplan-check: place
+	$(FLOORPLAN_CHECK)
+
+voter-check: synth
+	python3 tests/voter/check_lanes.py $(SYNTH_NETLIST)
+
+test:
+	bash tests/run_ci.sh

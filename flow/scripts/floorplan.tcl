@@ -1,0 +1,226 @@
+source flow/scripts/setup.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set report $build/floorplan/floorplan.rpt
+set summary [open $report w]
+
+proc record {line} {
+    global summary
+    puts $line
+    puts $summary $line
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# SYNTHESIS BUFFERS
+# ABC's buffers are removed here; placement buffers only the nets that need it.
+remove_buffers
+
+# CORE SIZE
+# The core is an L: a W x H box with the north-east W/3 x H/3 corner cut out, so its area is 8/9 of the box.
+set utilization 0.52
+set cell_area 0.0
+set macro_area 0.0
+set macro_height 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        set macro_width [expr {double([$master getWidth]) / $dbu}]
+        set macro_height [expr {double([$master getHeight]) / $dbu}]
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set l_area [expr {($cell_area + $macro_area) / $utilization}]
+set site_width 0.48
+set row_height 3.78
+set core_width [snap [expr {sqrt(9.0 / 8.0 * $l_area)}] $site_width]
+set core_height [snap [expr {sqrt(9.0 / 8.0 * $l_area)}] $row_height]
+record [format "cell area %.0f um2, macro area %.0f um2, L area at %.0f%% %.0f um2" $cell_area $macro_area [expr {$utilization * 100}] $l_area]
+record [format "core box %.2f x %.2f um" $core_width $core_height]
+
+# DIE SIZE
+# The pad ring is 320 um deep: 70 um seal-ring offset, 70 um bond pad and 180 um pad.
+# Between the core and the pads lie the core ring (30 um) and the pad straps (20 um).
+set ring_depth 320.0
+set core_clearance 50.0
+set pad_width 80.0
+set pad_gap 2.0
+set south_pads 19
+set facing_pads 12
+set core_limited [expr {$core_width + 2 * ($ring_depth + $core_clearance)}]
+set pad_limited [expr {$south_pads * ($pad_width + $pad_gap) + 2 * $ring_depth}]
+# The north and east pads that face the core sit between the pad ring corner and the notch.
+set facing_limited [expr {2 * ($ring_depth + $facing_pads * ($pad_width + $pad_gap) - 2.0 * $core_width / 3.0) + $core_width}]
+set die_size [expr {ceil(max($core_limited, $pad_limited, $facing_limited))}]
+record [format "die %.0f um: core %.1f, south pads %.1f, north and east pads %.1f" $die_size $core_limited $pad_limited $facing_limited]
+
+# OUTLINE
+set core_x0 [snap [expr {($die_size - $core_width) / 2}] $site_width]
+set core_y0 [snap [expr {($die_size - $core_height) / 2}] $row_height]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set notch_x [snap [expr {$core_x0 + 2.0 * $core_width / 3.0}] $site_width]
+set notch_y [snap [expr {$core_y0 + 2.0 * $core_height / 3.0}] $row_height]
+set l_outline [list $core_x0 $core_y0 $core_x0 $core_y1 $notch_x $core_y1 $notch_x $notch_y $core_x1 $notch_y $core_x1 $core_y0]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 0 $die_size $die_size $die_size $die_size 0] \
+    -core_area $l_outline
+set core_area [expr {$core_width * $core_height - ($core_x1 - $notch_x) * ($core_y1 - $notch_y)}]
+record [format "core L %.0f um2, notch %.2f x %.2f um from (%.2f, %.2f)" $core_area [expr {$core_x1 - $notch_x}] [expr {$core_y1 - $notch_y}] $notch_x $notch_y]
+
+# ROUTING TRACKS
+# Metal1 to Metal5 tracks follow the cell grid (0.48 um across, 0.42 um up), which the platform's do not.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# PADS
+source flow/scripts/pads.tcl
+
+# NOTCH
+# The notch is kept empty on every layer, from the L's corner out to the pad ring, for the dose monitor.
+set keep_out [list $notch_x $notch_y [expr {$die_size - $ring_depth}] [expr {$die_size - $ring_depth}]]
+set keep_out_dbu [lmap value $keep_out {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$keep_out_dbu
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keep_out_dbu
+}
+
+# SRAM CHANNELS
+# A channel carries every net of its facing pair east to its mouth on Metal3 and Metal5 (0.42 um pitch),
+# at half of their tracks.
+proc sram {pattern} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} { return $inst }
+    }
+    error "no SRAM instance matches $pattern"
+}
+
+proc channel_nets {pair} {
+    set nets {}
+    foreach inst $pair {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            lappend nets [$net getName]
+        }
+    }
+    return [llength [lsort -unique $nets]]
+}
+
+set track_pitch 0.42
+set channel_layers 2
+set track_share 0.5
+set halo 10.0
+set channels {}
+foreach pair [list [list [sram {replay_bank0\M}] [sram {replay_bank1\M}]] \
+                   [list [sram {replay_bank2\M}] [sram {replay_bank3\M}]] \
+                   [list [sram {receive_bank0\M}] [sram {receive_bank1\M}]]] {
+    set nets [channel_nets $pair]
+    set height [expr {ceil($nets * $track_pitch / ($channel_layers * $track_share) / $row_height) * $row_height}]
+    lappend channels $height
+    record [format "channel %s: %d nets, %.2f um" [join [lmap inst $pair {$inst getName}] " and "] $nets $height]
+}
+lassign $channels replay_low_channel replay_high_channel receive_channel
+
+# SRAM PLACEMENT
+# Replay banks stand in the south-west in two facing pairs, receive banks in the north-west in one.
+# A bank with its pins up is mirrored about the x axis (MX), since the pins lie on the bottom edge at R0.
+proc place_sram {inst x y orient} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    record [format "%s %s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
+}
+
+set y $core_y0
+place_sram [sram {replay_bank0\M}] $core_x0 $y MX
+set y [expr {$y + $macro_height + $replay_low_channel}]
+place_sram [sram {replay_bank1\M}] $core_x0 $y R0
+set y [expr {$y + $macro_height + 2 * $halo}]
+place_sram [sram {replay_bank2\M}] $core_x0 $y MX
+set y [expr {$y + $macro_height + $replay_high_channel}]
+place_sram [sram {replay_bank3\M}] $core_x0 $y R0
+set replay_top [expr {$y + $macro_height}]
+set y [expr {$core_y1 - $macro_height}]
+place_sram [sram {receive_bank0\M}] $core_x0 $y R0
+set y [expr {$y - $receive_channel - $macro_height}]
+place_sram [sram {receive_bank1\M}] $core_x0 $y MX
+set receive_bottom $y
+stop_if {$receive_bottom - $replay_top < 2 * $halo} "the SRAM columns overlap: replay top $replay_top, receive bottom $receive_bottom"
+
+# Rows are cut under each SRAM and its halo, which leaves none between the backs of banks 1 and 2.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# VOTED LANES
+# The three protocol_state_lane copies get regions of their own east of the replay channel mouths,
+# so that one particle track cannot upset two copies of a register.
+set lane_density 0.5
+set lane_spacing 20.0
+set lane_area {}
+foreach lane {0 1 2} {
+    set members($lane) [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] "u_lane$lane\\M"]
+    set area 0.0
+    foreach name $members($lane) {
+        set master [[$block findInst $name] getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    lappend lane_area $area
+}
+stop_if {[llength $members(0)] == 0} "no instance of u_lane0 found"
+set lane_side [expr {ceil(sqrt([tcl::mathfunc::max {*}$lane_area] / $lane_density) / $row_height) * $row_height}]
+set lane_x [snap [expr {$core_x0 + $macro_width + $halo + 40.0}] $site_width]
+set lane_centres [list \
+    [expr {$core_y0 + $macro_height + $replay_low_channel / 2}] \
+    [expr {$core_y0 + 2 * $macro_height + $replay_low_channel + $halo}] \
+    [expr {$replay_top - $macro_height - $replay_high_channel / 2}]]
+set previous_top -1e9
+foreach lane {0 1 2} centre $lane_centres {
+    set y0 [snap [expr {$centre - $lane_side / 2}] $row_height]
+    set y1 [expr {$y0 + $lane_side}]
+    stop_if {$y0 - $previous_top < $lane_spacing} "lane regions $lane and [expr {$lane - 1}] are closer than $lane_spacing um"
+    set previous_top $y1
+    set region [odb::dbRegion_create $block lane$lane]
+    odb::dbBox_create $region [expr {round($lane_x * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round(($lane_x + $lane_side) * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region lane$lane]
+    foreach name $members($lane) { $group addInst [$block findInst $name] }
+    record [format "lane%d: %d cells in %.2f x %.2f um at (%.2f, %.2f)" $lane [llength $members($lane)] $lane_side $lane_side $lane_x $y0]
+}
+
+# POWER GRID
+source flow/scripts/pdn.tcl
+
+# CHECKS
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [lmap edge {xMin yMin xMax yMax} {[$inst getBBox] $edge}] x0 y0 x1 y1
+    set inside [expr {$x0 >= round($core_x0 * $dbu) && $y0 >= round($core_y0 * $dbu) \
+        && $x1 <= round($notch_x * $dbu) && $y1 <= round($core_y1 * $dbu)}]
+    stop_if {!$inside} "SRAM [$inst getName] lies outside the west part of the L"
+    stop_if {$x0 % 5 || $y0 % 5} "SRAM [$inst getName] is off the 5 nm grid"
+    foreach other [$block getInsts] {
+        if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+        lassign [lmap edge {xMin yMin xMax yMax} {[$other getBBox] $edge}] u0 v0 u1 v1
+        stop_if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} "SRAMs [$inst getName] and [$other getName] overlap"
+    }
+}
+set missing [unconnected_supply_pins]
+stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+foreach net {VDD VSS} {
+    stop_if {![check_power_grid -net $net -floorplanning]} "the $net grid does not reach every SRAM and row"
+}
+
+close $summary
+write_db $build/floorplan/$top.odb

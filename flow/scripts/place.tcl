@@ -1,0 +1,60 @@
+set start_database $::env(FLOW_BUILD)/floorplan/orizaba_chip.odb
+source flow/scripts/setup.tcl
+set reports $build/place
+
+# CONSTRAINTS
+# Placement is driven by the functional mode; the scan and BIST modes are checked in sessions of their own.
+read_constraints func
+check_constraints func
+
+# GLOBAL PLACEMENT
+# The placer charges every placement blockage to every region, so the notch's blockage would leave the
+# voted lanes' regions no room. It is lifted for global placement and put back after it; the notch has
+# no rows, so no cell can land there meanwhile.
+set block [ord::get_db_block]
+set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+# Timing-driven placement is left off: its slack estimate aborts in OpenSTA's required-time search on this
+# design (RequiredCmp::requiredsSave, seen with the SRAM macros), so timing is repaired after placement.
+global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+foreach box $blockages { odb::dbBlockage_create $block {*}$box }
+
+# REPAIR
+# The cells accept 2.5 ns of slew, which costs more than a gate level at 7.5 ns, so placement repairs
+# slew to 0.75 ns. Setup is then repaired on the worst fifth of the failing endpoints; hold waits for
+# the clock tree.
+estimate_parasitics -placement
+set_max_transition 0.75 [current_design]
+repair_design
+repair_timing -setup -repair_tns 20
+detailed_placement
+check_placement -verbose
+
+# SUPPLY
+global_connect
+set missing [unconnected_supply_pins]
+stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+
+# TIMING
+# Clocks stay ideal until the clock tree is built. The worst slack and total negative slack cover all
+# corners; setup binds at the slow one and hold at the fast one.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/wns.rpt
+report_tns -max -digits 3 >> $reports/wns.rpt
+report_worst_slack -min -digits 3 >> $reports/wns.rpt
+report_tns -min -digits 3 >> $reports/wns.rpt
+report_checks -scenes slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end > $reports/setup_endpoints.rpt
+report_checks -scenes slow -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance input_pin fanout} -digits 3 > $reports/setup_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format end > $reports/hold_endpoints.rpt
+report_checks -scenes fast -path_delay min -group_path_count 10 -sort_by_slack -digits 3 > $reports/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+tee -quiet -file $reports/area.rpt { report_design_area }
+foreach file {wns.rpt area.rpt} { puts [read [open $reports/$file]] }
+
+write_db $build/place/$top.odb

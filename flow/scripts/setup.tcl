@@ -1,0 +1,96 @@
+set top orizaba_chip
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(NUM_THREADS)
+
+# PHYSICAL VIEWS
+if {[info exists start_database]} {
+    read_db $start_database
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/sg13g2_io.lef
+    read_lef $platform/lef/bondpad_70x70.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+}
+
+# TIMING VIEWS
+# The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
+# The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, meant as 64 fF, which stops the resizer.
+# The flow reads a copy with 0.064 pF, the last load of the pin's tables.
+define_corners slow typ fast
+file mkdir $build/views
+foreach {corner cells pads memory} {
+    slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+    typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+    fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+} {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
+    set sram RM_IHPSG13_1P_256x64_c2_bm_bist_$memory.lib
+    set handle [open $platform/lib/$sram]
+    set view [string map {{max_capacitance  : "6.4e-14"} {max_capacitance  : 0.064}} [read $handle]]
+    close $handle
+    set handle [open $build/views/$sram w]
+    puts -nonewline $handle $view
+    close $handle
+    read_liberty -corner $corner $build/views/$sram
+}
+
+# NETLIST
+if {![info exists start_database]} {
+    read_verilog $build/synth/$top.v
+    link_design $top
+}
+
+# PARASITIC ESTIMATES
+source $platform/setRC.tcl
+
+# CHECKS
+# Each check prints its findings and stops the stage, so that make keeps no database from a failed run.
+proc stop_if {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "FAIL: $message"
+        exit 1
+    }
+}
+
+proc read_constraints {mode} {
+    tee -quiet -variable messages [list read_sdc flow/constraints/orizaba_$mode.sdc]
+    puts $messages
+    set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*} $messages]
+    stop_if {$unmatched > 0} "$unmatched warnings while reading the $mode constraints (a name that matches nothing)"
+}
+
+proc check_constraints {mode} {
+    # Ports without a delay are left to signoff's port checks: the reset, the status outputs and, in scan,
+    # the receive clock pins are bounded or unused on purpose. A forwarded clock's port is its clock's source.
+    # The multiple-clock check is left out, since it ignores the case analysis on the test clock muxes.
+    tee -quiet -variable findings {
+        check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    }
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+    }
+    set items {}
+    foreach line [split $findings "\n"] {
+        if {[regexp {^\s+(\S+)} $line -> item] && $item ni $sources} { lappend items $item }
+    }
+    puts $findings
+    stop_if {[llength $items]} "check_setup finds [llength $items] unconstrained or unclocked items in $mode mode"
+}
+
+proc unconnected_supply_pins {} {
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$term getNet] eq "NULL"} {
+                lappend missing "[$inst getName]/[[$term getMTerm] getName]"
+            }
+        }
+    }
+    return $missing
+}
