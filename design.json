@@ -86,7 +86,8 @@
       "+test=restart",
       "+test=bist",
       "+test=config",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=scrub"
     ]
   },
   "spec": "doc/specification.rst",
