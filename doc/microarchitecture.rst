@@ -156,8 +156,8 @@ port                       dir   use
 Words of one flit come in order. ``in_valid`` may drop between them, and the
 first words of two flits are at least ``512 / WIDTH`` cycles apart. The output
 of a flit is a burst of ``512 / WIDTH`` consecutive cycles, and the latency
-from the ``in_last`` cycle to the ``out_last`` cycle is fixed, at most 30
-cycles at width 32. The pipeline is: odd syndromes, updated once a word; a
+from the ``in_last`` cycle to the ``out_last`` cycle is fixed: 24 cycles at
+width 32 and 40 at width 16. The pipeline is: odd syndromes, updated once a word; a
 register; four riBM iterations of one cycle each; the Chien search over
 ``WIDTH`` positions a cycle, whose error flags are XORed into the words as
 they leave a delay FIFO; the CRC-24 recheck on the corrected words; an output

@@ -47,7 +47,7 @@ module orizaba_chip (
 
     // CORE
     orizaba_core #(
-        .DECODER_WIDTH (32)
+        .DECODER_WIDTH (16)
     ) u_core (
         .core_clk      (core_clk_core),
         .rst_n         (rst_n_core),

@@ -1,6 +1,6 @@
 // Orizaba-D2D core: link and host paths, replay and receive banks, and test logic.
 module orizaba_core #(
-    parameter DECODER_WIDTH = 32
+    parameter DECODER_WIDTH = 16
 ) (
     input  wire       core_clk,
     input  wire       rst_n,

@@ -1,0 +1,214 @@
+Verification
+============
+
+We verify Orizaba-D2D at three levels. A Python reference model defines the
+flit and the code and makes vectors. Unit benches test the decoder and the
+voted lanes. The top-level bench drives only the pins, acting as the host and
+as the link peer, and is the bench that sign-off runs on the RTL and on the
+netlists. The Murphi models check the protocol and the replay-bank pipeline
+apart from the RTL.
+
+Reference model
+---------------
+
+The reference model in ``model/orizaba_model.py`` is written in Python with
+the standard library only. A flit is a Python integer whose bit ``b`` is
+``flit[b]``. The model builds GF(2^10) on ``x^10 + x^3 + 1`` and forms the
+generator from the minimal polynomials of ``alpha``, ``alpha^3``, ``alpha^5``
+and ``alpha^7``. It stops at import if the product differs from the constant
+in the specification's section "Code". It packs and unpacks headers, computes
+the CRC-24, encodes systematically, and decodes with the odd syndromes,
+Berlekamp-Massey, a Chien search over the 512 positions of the shortened code
+and the CRC recheck. Its verdict is the specification's, and it reports the
+header check apart from the code check.
+
+``python3 model/orizaba_model.py selftest`` prints ``SELFTEST PASS`` or
+``SELFTEST FAIL`` with the first failing case. It checks that:
+
+* ``alpha^1`` to ``alpha^8`` are roots of the generator, which has degree 40
+  and 23 terms;
+* the CRC engine gives the CRC-24 check value 0x21CF02 for "123456789" fed
+  most significant bit first, and the byte tables for the CRC and the
+  syndromes agree with the bit-serial definitions;
+* ``flit[471]`` alone encodes to the generator's low 40 bits with
+  ``flit[511]`` as ``g0``, and ``crc[23]`` is stored in ``flit[448]``;
+* 3,000 random flits decode clean, and with one to four random bit errors are
+  corrected at exactly the flipped positions;
+* 3,000 flits with 5 to 16 random errors are never reported good, and the
+  locator is accepted exactly when the corrected word is a codeword;
+* a constructed miscorrection is caught by the CRC;
+* locators whose roots lie partly beyond the 512 positions, and locators of
+  degree 5 to 7, are rejected although the CRC matches;
+* a valid codeword with a wrong CRC field, the all-zero flit, a reserved
+  header bit and an invalid type are all rejected.
+
+We saw the selftest fail on copies of the model with each of four faults: a
+Chien search that skips position 511, no CRC check on zero syndromes, the CRC
+field stored least significant bit first, and a locator accepted with fewer
+roots than its degree.
+
+Decoder vectors
+---------------
+
+``model/make_vectors.py`` writes ``tests/cases/decoder_vectors.hex`` from a
+fixed seed. The file holds one 1040-bit record a line for ``$readmemh``:
+
+================ ==========================================================
+bits             contents
+================ ==========================================================
+``[1039:1032]``  number of bits flipped from the sent flit
+``[1031:1028]``  case class
+``[1026]``       at least one bit corrected (good flits only)
+``[1025]``       verdict good
+``[1024]``       record present, so a record of zeros ends the list
+``[1023:512]``   expected corrected flit (good flits only)
+``[511:0]``      received flit
+================ ==========================================================
+
+==================== ===== ===================================================
+class                cases contents
+==================== ===== ===================================================
+0 clean              19    random flits, handshake and lost flits, a data flit
+                           with every header field at its maximum
+1 errors             171   one to four errors at field edges, anywhere, in the
+                           CRC field, in the check bits, in the header and in
+                           bursts
+2 beyond             62    five to eight random errors, six of them taken by
+                           the locator for four errors and rejected only by
+                           the CRC
+3 miscorrection      8     ``w - 4`` bits of a codeword ``x^k g(x)`` of weight
+                           ``w`` flipped on a valid flit, so the decoder
+                           corrects to another codeword
+4 bad CRC            6     valid codewords encoded with a wrong CRC field
+5 bad CRC, errors    6     the same with one to four errors
+6, 7 patterns        3     all zeros, all ones, alternating bits
+8 outside            20    error locators with roots beyond the 512 positions,
+                           where flipping the roots inside leaves a matching
+                           CRC
+9 degree             10    locators of degree 5 to 7 whose terms up to ``x^4``
+                           alone would pass, with a matching CRC
+==================== ===== ===================================================
+
+Every case has a valid header after correction, so the verdict is the same
+whether the header check is made in the decoder or after it. The specification
+leaves the data of an uncorrectable flit open, so the bench compares the data
+and the corrected flag of good flits only. ``tests/cases/flit_vectors.hex``
+holds eight encoded data flits, a restart handshake and a lost flit, one flit
+a line, each after a comment that gives its fields.
+
+Decoder unit bench
+------------------
+
+``tests/decoder/bch_decoder_tb.sv`` drives ``bch_decoder`` with every case
+and checks each output word, ``out_first``, ``out_last``, ``out_tag``, the
+verdict and, for good flits, ``out_corrected``, which must also agree with
+whether any word changed. The output of a flit must be a burst of
+``512 / WIDTH`` consecutive words. The bench runs three phases:
+
+* back-to-back flits from the first cycle after reset, where each output burst
+  must start ``512 / WIDTH`` cycles after the previous one, so the decoder
+  sustains one flit per 16 cycles at width 32;
+* the same cases with idle cycles inside flits (30% before each word), random
+  data on idle cycles and gaps between flits;
+* a reset in the middle of a flit with two flits in flight, after which no
+  output of theirs may appear, then 24 flits starting in the first cycle after
+  the reset.
+
+The latency is counted from the cycle of ``in_last`` to the cycle of
+``out_last``. It must be the same for every flit. The bench prints
+``FIGURE decoder_latency_cycles N`` and fails when ``N`` exceeds 30 at width
+32. A watchdog ends the run after 100,000 cycles. The last line is
+``BENCH PASS`` or ``BENCH FAIL``.
+
+``tests/decoder/run.sh`` (``make decoder-bench``) runs the model selftest and
+checks that the committed vectors equal a fresh run of the generator. It then
+builds the bench with Verilator (``--binary --timing``) into
+``build/decoder_tb/`` at ``DECODER_WIDTH`` 32 and 16, given as a parameter of
+the bench top, and runs both. It fails on a missing tool or file, a build
+error, a simulation error or a missing ``BENCH PASS``. The bench also runs
+under Icarus Verilog (``iverilog -g2012``), outside the script.
+
+========================== ========= ========= ==================
+run                        width 32  width 16  result
+========================== ========= ========= ==================
+latency (cycles)           24        40        fixed for every flit
+output burst spacing       16        32        every flit
+cases, three phases        305       305       pass (Verilator and Icarus)
+========================== ========= ========= ==================
+
+We saw the bench fail on faults put into copies of the decoder: a latency of
+32 cycles, a Chien search that skips position 511, no CRC check on zero
+syndromes, a corrected flag stuck at zero, a one-cycle gap between output
+bursts, output of flits from before a reset, a tag taken from the input, words
+taken while ``in_valid`` was low, a delay line two words short, a CRC seed of
+zero, a root count that accepts any nonzero count, and a degree check that
+ignores the terms above ``x^4`` or only the ``x^5`` term. Removing the CRC
+field comparison of the last word changes nothing at widths 32 and 16, since
+that word holds no CRC bits.
+
+Top-level bench
+---------------
+
+``tb/orizaba_tb.sv`` instantiates ``orizaba_chip`` once as ``dut`` and was
+written from :doc:`specification` and :doc:`interface` alone. Its peer model
+keeps its own sequence, acknowledgment and credit state, replays go-back-N on
+the adapter's NAK, sends a handshake every ``P`` slots and checks every flit
+the adapter sends: the code, the header fields against the window rules and
+the order of delivery. Its host model counts credits as the host must and
+checks every packet. A bench-side encoder is checked against the model's
+vectors at the start of each run. A watchdog ends every run.
+
+``tb/run.sh`` builds the bench with Verilator and runs each test; sign-off
+runs the same list from ``design.json``.
+
+============== ================================================================
+run            what it covers
+============== ================================================================
+``workload``   the peak workload: full line rate both ways for about 28,000
+               core cycles, a replay burst of 32 flits across slot 127 to 0,
+               two scrub passes over all 128 written slots, every payload once
+               and in order, an empty log and ``alarm`` low; prints the
+               throughput figures
+``errors``     one to four bit errors in header, payload, CRC and check bits
+               corrected; five to forty errors, a miscorrection pattern, a
+               zero-syndrome flit with a bad CRC, invalid types, reserved bits
+               and the all-zero flit caught and replayed; a partial flit
+``replay``     a full 128-flit window, the replay time-out with the NAK lost,
+               a lost last flit found by a handshake, a NAK during a replay
+               and a stale NAK ignored
+``credits``    the peer withholds credits, new flits stop at exactly four
+               built, host credits reach zero; dropped host packets; credits
+               return
+``reset_chip`` ``rst_n`` in mid-traffic, with an access in the first beat
+               after the reset ends
+``reset_link`` link receive soft reset in mid-traffic, then a flit on the
+               first beat after the NAK handshake that ends it
+``reset_host`` host receive soft reset in mid-traffic, then a packet on the
+               first beat after the credit restart packet
+``restart``    the peer alone restarts in mid-traffic; built flits are
+               discarded and counted, ``alarm`` stays low
+``bist``       March C- on the six SRAMs, ``bist_done`` high and ``alarm``
+               low, functional ports idle; then a functional start
+``config``     the register map, read-only and unused addresses, dropped host
+               packets, handshake periods of 4 and 0, scrub enable
+``wrap``       both directions past sequence 4095, with a replay across 0
+============== ================================================================
+
+What the pins cannot show is left to other tests: the decoder's latency (its
+unit bench), an upset in a voter (the lane fault test), and collisions that
+must meet in one exact cycle (a counter cleared as it counts, a bit cleared as
+it is set). Those rules are in the RTL of ``config_registers`` and are not
+timed from the pins.
+
+Voted lanes
+-----------
+
+``tests/voter/run.sh`` builds three ``protocol_state_lane`` instances wired as
+in the replay controller and inverts bit 4 of lane 0's voter output across
+one clock edge. Lanes 1 and 2 must keep the right value and lane 0 must take
+it back at the next edge. The same inversion in all three voters, which is
+what one shared voter would spread, must persist, and the script fails if the
+test does not see it. ``tests/voter/check_lanes.py`` holds the synthesized
+netlist to three kept lane modules of 74 flops, each with its own logic, at
+``u_lane0`` to ``u_lane2``. It was seen to fail on a netlist with the lanes
+flattened and on one with a lane instance renamed.

@@ -1,0 +1,78 @@
+# Orizaba-D2D
+
+Orizaba-D2D is a radiation-tolerant die-to-die link adapter for multi-chip
+modules in satellite payload processors, built as a full chip with its pad
+ring in IHP SG13G2 at 133.3 MHz. It joins a payload processor die to the
+module's link and moves 512-bit flits both ways at one flit per 128 core
+cycles. Every flit carries a CRC-24 and the 40 check bits of a shortened
+four-error-correcting BCH code over GF(2^10). One shared decoder corrects
+received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
+go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
+for the host, and a memory BIST and 16 scan chains test the chip.
+
+![Placed chip: SRAMs green, standard-cell density blue, the notch hatched red, pads grey](doc/orizaba_placed.png)
+
+The picture is the placed chip of run 002 (global placement), drawn by
+`flow/scripts/picture.py`.
+
+**Status: not signed off.** The RTL, the benches and the flow through global
+placement are in place. Clock tree, routing, GDS and the whole sign-off run
+are the next work, and every open item stands in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | source |
+|---|---|---|---|
+| transmit flit slot | 128 core cycles | 128 | bench `workload`, `design.json` runs (commit of this table) |
+| receive flit slot | 128 core cycles | 128 | bench `workload` |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,474 | bench `workload` |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | `make decoder-bench` |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,137 at W = 16 (39,067 at 32) | run 002 |
+| utilization over the L | 52% | 52.1% | run 002, floorplan check |
+| core box, die | set at RTL freeze | 1617.6 x 1617.8 um, 2380 x 2380 um | run 002 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | -0.115 ns after global placement, ideal clocks | run 002 |
+| hold, slow and fast | WNS >= 0 | not repaired yet (-0.78 ns at SRAM inputs) | run 002 |
+| RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 80%, 70% | `signoff --only mutants` |
+| static IR drop per core rail | 2% at 1.25 x peak power | not yet run | |
+| electromigration | 70% of the DC limit at 125 C | not yet run | |
+| DRC, LVS, antennas | clean | not yet run | |
+
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the Verilog, one module per file; top `orizaba_chip`, core `orizaba_core` |
+| `tb/` | the top-level bench, acting as host and link peer |
+| `tests/` | the decoder's unit bench, the voted-lane tests, vectors in `tests/cases/` |
+| `model/` | the reference model of the flit and code, and the Murphi models |
+| `flow/` | constraints by mode, and the flow scripts driven by `flow/flow.mk` |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, microarchitecture, physical design, verification, review |
+| `runs/` | the run table and the run records |
+
+## Building and testing
+
+The project needs the tools of this machine's image: Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3, the IHP
+SG13G2 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's
+sign-off. `make model` also needs `rumur` (Debian package).
+
+| command | what it does |
+|---|---|
+| `make test` | the CI set: lock, design, bench and mutants through `signoff`, the decoder bench, the voted-lane check, the flow to global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make bench` | the top-level bench on the RTL, all runs |
+| `make decoder-bench` | the decoder's unit bench and its latency |
+| `make synth floorplan place` | the flow stages; each restarts only when its inputs' content changes |
+| `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
+
+`make test` is the test command that CI runs. Set `NUM_THREADS` to pin the
+thread count (default 4).
+
+## Open items
+
+`signoff/pending` lists every check that does not pass yet with its figure and
+cause. The scan chains are not judged by the floorplan check until scan is
+inserted. RTL freeze has not been declared.
