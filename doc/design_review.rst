@@ -17,7 +17,7 @@ R1    serious   Flits built as soon as host data arrived wait    Build at most f
                 about 62 deep, so their ack and credit fields    serializer, host credits are the free places     full rate meet 128 cycles per slot);
                 are 8,000 cycles old, the credit loop exceeds    among those four, and a NAK goes out in a        protocol model (credit loop, NAK)
                 64 credits and both ends stall.                  control flit at the next flit boundary.
-R2    serious   A transmit write between a scrub's two row       Scrub only complete codewords of written slots   bench ``clean_load`` (full load, no
+R2    serious   A transmit write between a scrub's two row       Scrub only complete codewords of written slots   bench ``workload`` (full load, no
                 reads joins halves of two codewords, which is    that are not being filled; a transmit write to   errors: empty log, ``alarm`` low);
                 then logged as uncorrectable.                    the slot during the scrub cancels the rewrite    replay pipeline model
                                                                  and the log entry.
@@ -62,9 +62,9 @@ N1    serious   A scrub rewrite granted after a transmit write   The discard win
                 to the same row puts the old half back over a    read until the second rewrite row is written,
                 new codeword, so the only copy is lost.          and a transmit write granted in the same cycle
                                                                  cancels the rest too.
-N2    serious   A replay moves ``next_send`` back, and a build   The build limit counts from ``next_new``, the    protocol model; bench ``replay``
-                limit counted from it withdraws places already   highest sequence sent once, so a replay never    (host sending through a replay)
-                promised to the host, whose data is then lost.   withdraws a place.
+N2    serious   A replay moves ``next_send`` back, and a build   The build limit counts from ``next_new``, the    protocol model; bench ``workload`` (host
+                limit counted from it withdraws places already   highest sequence sent once, so a replay never    sending at full rate through a 32-flit
+                promised to the host, whose data is then lost.   withdraws a place.                               replay, every payload once and in order)
 N3    serious   An uncorrectable unacknowledged replay entry     The slot is marked lost and a lost flit with     bench ``scrub`` (five injected bits);
                 is replayed for ever and the link hangs.         the same sequence replaces it, which the peer    protocol model
                                                                  accepts and reports.

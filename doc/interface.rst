@@ -8,29 +8,29 @@ direction, with the clock forwarded beside them.
 Pins
 ----
 
-=================== ===== ====== ==================================================
-pin                 dir   side   use
-=================== ===== ====== ==================================================
-``core_clk``        in    south  core clock, 133.3 MHz (7.5 ns)
-``rst_n``           in    south  chip reset, asserted low, asynchronous
-``test_mode``       in    south  1 in ``scan`` mode
-``scan_en``         in    south  1 to shift the scan chains
-``bist_mode``       in    south  1 in ``bist`` mode
-``alarm``           out   south  error summary (``func``) or BIST failure (``bist``)
-``bist_done``       out   south  memory BIST finished
-``link_rx_clk``     in    east   forwarded link receive clock, 66.7 MHz
-``link_rx_frame``   in    east   first beat of a flit
-``link_rx_data[7:0]`` in  east   flit bytes; scan chain inputs 0 to 7
-``link_tx_clk``     out   south  forwarded link transmit clock, ``core_clk`` / 2
-``link_tx_frame``   out   south  first beat of a flit
-``link_tx_data[7:0]`` out south  flit bytes; scan chain outputs 0 to 7
-``host_rx_clk``     in    west   forwarded host receive clock, 66.7 MHz
-``host_rx_frame``   in    west   high on every byte of a packet
-``host_rx_data[7:0]`` in  west   packet bytes; scan chain inputs 8 to 15
-``host_tx_clk``     out   north  forwarded host transmit clock, ``core_clk`` / 2
-``host_tx_frame``   out   north  high on every byte of a packet
-``host_tx_data[7:0]`` out north  packet bytes; scan chain outputs 8 to 15
-=================== ===== ====== ==================================================
+===================== ===== ====== ==================================================
+pin                   dir   side   use
+===================== ===== ====== ==================================================
+``core_clk``          in    south  core clock, 133.3 MHz (7.5 ns)
+``rst_n``             in    south  chip reset, asserted low, asynchronous
+``test_mode``         in    south  1 in ``scan`` mode
+``scan_en``           in    south  1 to shift the scan chains
+``bist_mode``         in    south  1 in ``bist`` mode
+``alarm``             out   south  error summary (``func``) or BIST failure (``bist``)
+``bist_done``         out   south  memory BIST finished
+``link_rx_clk``       in    east   forwarded link receive clock, 66.7 MHz
+``link_rx_frame``     in    east   first beat of a flit
+``link_rx_data[7:0]`` in    east   flit bytes; scan chain inputs 0 to 7
+``link_tx_clk``       out   south  forwarded link transmit clock, ``core_clk`` / 2
+``link_tx_frame``     out   south  first beat of a flit
+``link_tx_data[7:0]`` out   south  flit bytes; scan chain outputs 0 to 7
+``host_rx_clk``       in    west   forwarded host receive clock, 66.7 MHz
+``host_rx_frame``     in    west   high on every byte of a packet
+``host_rx_data[7:0]`` in    west   packet bytes; scan chain inputs 8 to 15
+``host_tx_clk``       out   north  forwarded host transmit clock, ``core_clk`` / 2
+``host_tx_frame``     out   north  high on every byte of a packet
+``host_tx_data[7:0]`` out   north  packet bytes; scan chain outputs 8 to 15
+===================== ===== ====== ==================================================
 
 Data on a forwarded interface changes after a rising edge of its clock and is
 sampled on the next rising edge. Input budgets are 6.0 ns (link) and 7.5 ns
