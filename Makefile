@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/orizaba.toml
 BUILD := build
 
 include flow/flow.mk
--include model/model.mk
+include model/model.mk
 
 .PHONY: help test ci-signoff decoder-bench voter-check bench early floorplan-check signoff
 
@@ -30,10 +30,10 @@ decoder-bench:
 	bash tests/decoder/run.sh
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
-early: place
+early: scan
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-floorplan-check: place
+floorplan-check: scan
 	$(FLOORPLAN_CHECK)
 
 voter-check: synth
@@ -41,3 +41,8 @@ voter-check: synth
 
 test:
 	bash tests/run_ci.sh
+
+# FULL SIGN-OFF
+# From a clean checkout every stage runs; otherwise the content stamps rebuild what changed.
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/orizaba

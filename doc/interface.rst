@@ -160,8 +160,8 @@ config write clears a counter as it counts     the count is kept: the counter re
 config write of ``CONTROL`` as a slot starts   the new value applies from the next slot decision
 replay banks, several requests in one cycle    serializer read, transmit write, scrub rewrite,
                                                scrub read, in that order; the others wait
-transmit write to a slot being scrubbed        the scrub's remaining rewrites and its log entry are
-                                               cancelled, and the slot is scrubbed on the next pass
+transmit write to a slot the scrubber has      the scrub's remaining rewrites and its log entry are
+picked, from the pick to its last rewrite      cancelled, and the slot is scrubbed on the next pass
 receive banks, write and read in one cycle     the decoder's write goes first, the host read waits
 decoder input, received and scrub flit ready   the received flit goes first, at a flit boundary;
                                                a flit being fed is never interrupted
