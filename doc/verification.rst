@@ -212,3 +212,31 @@ test does not see it. ``tests/voter/check_lanes.py`` holds the synthesized
 netlist to three kept lane modules of 74 flops, each with its own logic, at
 ``u_lane0`` to ``u_lane2``. It was seen to fail on a netlist with the lanes
 flattened and on one with a lane instance renamed.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. Three survivors of the first draw got better tests: errors at
+the same bit of several 16-bit decoder words (a Chien constant at one word
+position), a check that the scrub pass count advances by one per pass, and
+receive clocks 0.1% off nominal in the ``errors``, ``replay`` and ``scrub``
+runs, since they are asynchronous to the core. With these, 26 of 30 and 17 of
+20 are caught. The survivors that remain change nothing the pins can show:
+
+=============================================== =============================================
+survivor                                        why no run can catch it
+=============================================== =============================================
+host capture writes idle beats into its FIFO    matters only if the parser holds for more
+                                                than 16 beats, which the credit rule prevents
+receive-bank read granted beside a write        reaches only an entry's first fetch, which
+                                                never meets a write at the specified rates
+link capture on the falling clock edge          legal input timing (0 to 6.0 ns after the
+                                                rising edge) gives the same bytes
+link capture reset released one beat early      the specification fixes only the latest beat
+                                                that must be accepted
+host serializer word index bit inverted         the bit is wrong only on cycles that do not
+                                                use it
+``scrub_pass_done`` not reset                   its input is 0 throughout ``rst_n``
+CRC recheck enabled between flits               the CRC restarts at each flit's first word
+=============================================== =============================================
