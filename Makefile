@@ -37,6 +37,7 @@ floorplan-check: scan
 	$(FLOORPLAN_CHECK)
 
 voter-check: synth
+	bash tests/voter/run.sh
 	python3 tests/voter/check_lanes.py $(SYNTH_NETLIST)
 
 test:

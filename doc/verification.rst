@@ -204,8 +204,9 @@ Voted lanes
 -----------
 
 ``tests/voter/run.sh`` builds three ``protocol_state_lane`` instances wired as
-in the replay controller and inverts bit 4 of lane 0's voter output across
-one clock edge. Lanes 1 and 2 must keep the right value and lane 0 must take
+in the replay controller (Icarus Verilog) and inverts bit 4 of lane 0's voter
+output across one clock edge in which the lanes hold their value, and checks
+that lane 0's copy took the upset. Lanes 1 and 2 must keep the right value and lane 0 must take
 it back at the next edge. The same inversion in all three voters, which is
 what one shared voter would spread, must persist, and the script fails if the
 test does not see it. ``tests/voter/check_lanes.py`` holds the synthesized

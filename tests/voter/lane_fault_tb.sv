@@ -40,6 +40,7 @@ module lane_fault_tb;
     integer    errors = 0;
     integer    cycle;
     reg        shared;
+    reg [73:0] upset;
 
     task check_agree(input [8*24-1:0] when);
         begin
@@ -57,25 +58,33 @@ module lane_fault_tb;
         rst_n = 1'b1;
 
         for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
+            // Loads on odd cycles, holds on even ones, so the voted value is registered
             @(negedge clk);
-            build_load = 1'b1;
+            build_load = cycle[0];
             build_value = next_build0 + 12'd1;
-            build_reference = build_reference + 12'd1;
+            if (cycle[0]) begin
+                build_reference = build_reference + 12'd1;
+            end
 
             // Bit 4 of next_build inverted at the voter output across one edge.
             if (cycle == 100) begin
-                force u_lane0.voted[4] = ~u_lane0.voted[4];
+                upset = u_lane0.voted ^ 74'h10;
+                force u_lane0.voted = upset;
                 if (shared) begin
-                    force u_lane1.voted[4] = ~u_lane1.voted[4];
-                    force u_lane2.voted[4] = ~u_lane2.voted[4];
+                    force u_lane1.voted = upset;
+                    force u_lane2.voted = upset;
                 end
             end
             @(posedge clk);
             #1;
             if (cycle == 100) begin
-                release u_lane0.voted[4];
-                release u_lane1.voted[4];
-                release u_lane2.voted[4];
+                if (copy0 === copy1) begin
+                    $display("the upset did not reach lane 0's copy");
+                    errors = errors + 1;
+                end
+                release u_lane0.voted;
+                release u_lane1.voted;
+                release u_lane2.voted;
             end else begin
                 check_agree("after an edge");
             end
