@@ -30,10 +30,10 @@ decoder-bench:
 	bash tests/decoder/run.sh
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
-early: scan
+early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-floorplan-check: scan
+floorplan-check: place
 	$(FLOORPLAN_CHECK)
 
 voter-check: synth
