@@ -9,25 +9,29 @@ BUILD := build
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help test ci-signoff decoder-bench voter-check bench early floorplan-check signoff
+.PHONY: help test ci-signoff decoder-bench link-layer-bench voter-check bench early floorplan-check signoff
 
 help:
 	@echo "make test            the CI set: lock, design, bench, mutants, decoder bench, flow to global placement, early sign-off, floorplan check"
 	@echo "make bench           the top-level bench on the RTL (all runs)"
 	@echo "make decoder-bench   the decoder's unit bench and its latency"
+	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases"
 	@echo "make synth floorplan place   the flow stages"
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off"
 
 # FUNCTION
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 bench:
 	bash tb/run.sh
 
 decoder-bench:
 	bash tests/decoder/run.sh
+
+link-layer-bench:
+	bash tests/link_layer/run.sh
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
 early: place

@@ -34,8 +34,6 @@ module protocol_state_lane (
     output wire        up
 );
 
-    localparam [11:0] RESTART_CREDIT = 12'd64;
-
     // VOTER
     wire [73:0] voted = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
 
@@ -76,7 +74,7 @@ module protocol_state_lane (
             send_next     = 12'd0;
             new_next      = 12'd0;
             acked_next    = 12'd0;
-            credit_next   = RESTART_CREDIT;
+            credit_next   = 12'd0;
             expected_next = 12'd0;
             seen_next     = 1'b1;
         end
@@ -85,7 +83,7 @@ module protocol_state_lane (
     // OWN COPY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            copy <= {1'b0, 1'b0, 12'd0, RESTART_CREDIT, 12'd0, 12'd0, 12'd0, 12'd0};
+            copy <= 74'd0;
         end else begin
             copy <= {up_next, seen_next, expected_next, credit_next, acked_next, new_next, send_next, build_next};
         end

@@ -301,6 +301,7 @@ module replay_controller #(
     // SLOT DECISION
     reg        nak_due;
     reg        restart_ack_due;
+    reg [2:0]  requests_sent;    // restart requests since rst_n, up to four
     reg [7:0]  period_count;
     reg [7:0]  timeout_count;
     reg        acked_moved;
@@ -335,7 +336,7 @@ module replay_controller #(
     wire        acked_below_credit = (acked_credit != 12'd0) & ~acked_credit[11];
     wire        send_ready      = (next_send != next_build) & (send_below_new | send_below_credit);
     wire        acked_ready     = (acked != next_build) & (~all_acked | acked_below_credit);
-    wire        send_ok         = up & (timeout_fire ? acked_ready : send_ready);
+    wire        send_ok         = up & ~peer_restart_seen & (timeout_fire ? acked_ready : send_ready);
     wire [11:0] effective       = timeout_fire ? acked : next_send;
     wire [11:0] effective_next  = timeout_fire ? acked + 1'b1 : next_send + 1'b1;
     wire        effective_new   = timeout_fire ? 1'b0 : (next_send == next_new);
@@ -564,7 +565,10 @@ module replay_controller #(
     wire good          = act & verdict_good;
     wire carries_data  = (header_type == TYPE_DATA) | (header_type == TYPE_LOST);
     wire peer_restart  = good & header_request & ~peer_restart_seen;
-    wire tracking      = good & up & ~peer_restart;
+    // A restart_ack that arrives before the fourth restart request may answer
+    // a request from before rst_n, so it is ignored.
+    wire coming_up     = good & header_ack_bit & ~up & requests_sent[2];
+    wire tracking      = good & (up | coming_up) & ~peer_restart;
     wire accept        = tracking & carries_data & sequence_equal & entry_room;
     wire gap           = tracking & (carries_data ? (sequence_ahead | (sequence_equal & ~entry_room)) : sequence_ahead);
     wire bad           = act & ~verdict_good;
@@ -584,7 +588,7 @@ module replay_controller #(
         expected_load      = accept;
         expected_value     = expected_plus_one;
         seen_clear         = good & ~header_request;
-        up_set             = good & header_ack_bit & ~up;
+        up_set             = coming_up;
     end
 
     // FLAGS AND COUNTERS
@@ -597,6 +601,7 @@ module replay_controller #(
             nak_pending          <= 1'b0;
             nak_due              <= 1'b0;
             restart_ack_due      <= 1'b0;
+            requests_sent        <= 3'd0;
             period_count         <= 8'd0;
             timeout_count        <= 8'd0;
             acked_moved          <= 1'b0;
@@ -629,6 +634,11 @@ module replay_controller #(
                 restart_ack_due <= 1'b1;
             end else if (handshake_sent) begin
                 restart_ack_due <= 1'b0;
+            end
+
+            // Restart requests
+            if (handshake_sent & decided_request & ~requests_sent[2]) begin
+                requests_sent <= requests_sent + 1'b1;
             end
 
             if (apply) begin

@@ -75,8 +75,8 @@ module scrub_controller #(
 
     // IN-FLIGHT SLOTS
     // One entry per scrub flit from its first row read to its verdict, oldest
-    // first. A transmit write to the slot marks it disturbed, and a restart
-    // of the walk marks every entry stale.
+    // first. A transmit write to the slot since its pick marks it disturbed,
+    // and a restart of the walk marks every entry stale.
     reg [3:0]  entry_valid;
     reg [27:0] entry_slot;
     reg [3:0]  entry_disturbed;
@@ -107,11 +107,20 @@ module scrub_controller #(
     reg  walk_checked;
     reg  walk_ok;
 
+    // A slot is picked once its check has passed, and a transmit write to it
+    // from then until its first read is granted is carried into its entry.
+    // The check sees the previous cycle, so a build that starts in the check
+    // cycle writes only inside this window.
+    reg  walk_hit;
+    reg  read_hit;
+
     wire walk_open     = ~walk_slot[7];
     wire walk_written  = (walk_slot < written_slots);
     wire walk_building = build_active & (build_slot == walk_slot[6:0]);
     wire walk_eligible = walk_open & walk_written & ~walk_building & ~walk_marked;
     wire walk_skip     = scrub_enable & walk_open & walk_checked & ~walk_ok;
+    wire walk_picked   = walk_checked & walk_ok;
+    wire walk_slot_hit = transmit_grant & (transmit_slot == walk_slot[6:0]);
 
     assign walk_index = walk_slot[6:0];
 
@@ -175,7 +184,7 @@ module scrub_controller #(
             if (first_read_done & ~pushed & ~next_valid[i]) begin
                 next_valid[i]     = 1'b1;
                 next_slot[7*i+:7] = read_slot;
-                next_disturbed[i] = transmit_grant & (transmit_slot == read_slot);
+                next_disturbed[i] = read_hit | (transmit_grant & (transmit_slot == read_slot));
                 next_stale[i]     = uncaptured_before;
                 pushed            = 1'b1;
             end
@@ -204,11 +213,15 @@ module scrub_controller #(
     // WALK AND READS
     // An uncaptured flit restarts the walk at its slot, and the flits read
     // after it are scrubbed again too.
+    wire walk_moves = uncaptured | first_read_grant | walk_skip | pass_end;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             walk_slot    <= 8'd0;
             walk_checked <= 1'b0;
             walk_ok      <= 1'b0;
+            walk_hit     <= 1'b0;
+            read_hit     <= 1'b0;
             row1_needed  <= 1'b0;
             row1_slot   <= 7'd0;
             read_stage  <= 3'd0;
@@ -225,8 +238,14 @@ module scrub_controller #(
             end
 
             // A slot marked lost by a verdict is checked again.
-            walk_checked <= ~(uncaptured | first_read_grant | walk_skip | pass_end | lost_set);
+            walk_checked <= ~(walk_moves | lost_set);
             walk_ok      <= walk_eligible;
+
+            // Pick window
+            walk_hit <= ~walk_moves & (walk_hit | (walk_picked & walk_slot_hit));
+            if (first_read_grant) begin
+                read_hit <= walk_hit;
+            end
 
             if (scrub_grant) begin
                 row1_needed <= ~row1_needed;

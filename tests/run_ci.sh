@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${NUM_THREADS:-8}"
-steps=(ci-signoff decoder-bench voter-check early floorplan-check)
+steps=(ci-signoff decoder-bench link-layer-bench voter-check early floorplan-check)
 passed=0
 failed=0
 mkdir -p build/ci
