@@ -58,8 +58,8 @@ Second review
 ===== ========= ================================================ ================================================ ==========================================
 case  severity  failing case                                     fix                                              covered by
 ===== ========= ================================================ ================================================ ==========================================
-N1    serious   A scrub rewrite granted after a transmit write   The discard window runs from the first scrub     replay pipeline model
-                to the same row puts the old half back over a    read until the second rewrite row is written,
+N1    serious   A scrub rewrite granted after a transmit write   The discard window runs from the first scrub     replay pipeline model; link layer unit
+                to the same row puts the old half back over a    read until the second rewrite row is written,    bench ``rewrite0`` to ``rewrite2``
                 new codeword, so the only copy is lost.          and a transmit write granted in the same cycle
                                                                  cancels the rest too.
 N2    serious   A replay moves ``next_send`` back, and a build   The build limit counts from ``next_new``, the    protocol model; bench ``workload`` (host
@@ -68,10 +68,10 @@ N2    serious   A replay moves ``next_send`` back, and a build   The build limit
 N3    serious   An uncorrectable unacknowledged replay entry     The slot is marked lost and a lost flit with     bench ``scrub`` (five injected bits);
                 is replayed for ever and the link hangs.         the same sequence replaces it, which the peer    protocol model
                                                                  accepts and reports.
-N4    serious   A handshake cannot tell a reset peer from one    A restart request and answer; only a restart     bench ``reset_chip``; protocol model
-                that is replaying, so either payloads are        moves ``expected``, once per peer reset, and an  (one-sided reset)
-                dropped as duplicates or replays are delivered   ordinary handshake never does.
-                twice.
+N4    serious   A handshake cannot tell a reset peer from one    A restart request and answer; only a restart     bench ``reset_chip`` and ``restart``;
+                that is replaying, so either payloads are        moves ``expected``, once per peer reset, and an  protocol model (one-sided and double
+                dropped as duplicates or replays are delivered   ordinary handshake never does. Model checking    resets)
+                twice.                                           added four rules (see the specification).
 N5    serious   A host receive soft reset loses spent credits    ``SOFT_RESET`` is self-clearing, the reset       bench ``reset_host``
                 for good, and a level reset bit could never be   cancels every outstanding credit, and a credit
                 cleared through the parser it holds in reset.    restart packet gives the host an absolute

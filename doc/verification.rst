@@ -174,31 +174,70 @@ run            what it covers
                zero-syndrome flit with a bad CRC, invalid types, reserved bits
                and the all-zero flit caught and replayed; a partial flit
 ``replay``     a full 128-flit window, the replay time-out with the NAK lost,
-               a lost last flit found by a handshake, a NAK during a replay
-               and a stale NAK ignored
+               a lost last flit found by a handshake, a NAK during a replay,
+               a stale NAK ignored, and a time-out of one slot with delayed
+               acknowledgments, after which no flit below an acknowledgment
+               may be sent
 ``credits``    the peer withholds credits, new flits stop at exactly four
                built, host credits reach zero; dropped host packets; credits
-               return
+               return; a slow peer host holds entries over an adapter reset
+               and the adapter keeps to the advertised room
 ``reset_chip`` ``rst_n`` in mid-traffic, with an access in the first beat
-               after the reset ends
+               after the reset ends; ``rst_n`` again while the peer still
+               answers the last restart (the four-request wait); old credit
+               fields sent to a down adapter are ignored
 ``reset_link`` link receive soft reset in mid-traffic, then a flit on the
                first beat after the NAK handshake that ends it
 ``reset_host`` host receive soft reset in mid-traffic, then a packet on the
                first beat after the credit restart packet
 ``restart``    the peer alone restarts in mid-traffic; built flits are
-               discarded and counted, ``alarm`` stays low
+               discarded and counted, ``alarm`` stays low; the peer restarts
+               again before it is up, and the adapter sends no data while it
+               answers
 ``bist``       March C- on the six SRAMs, ``bist_done`` high and ``alarm``
                low, functional ports idle; then a functional start
 ``config``     the register map, read-only and unused addresses, dropped host
                packets, handshake periods of 4 and 0, scrub enable
 ``wrap``       both directions past sequence 4095, with a replay across 0
+``scrub``      upsets stored through ``INJECT``: corrected and rewritten by the
+               scrubber, replayed clean; uncorrectable on an unacknowledged
+               flit, logged and replaced by a lost flit; on an acknowledged
+               flit, logged only; log overflow; every damaged slot rebuilt
 ============== ================================================================
+
+Every run applies the peer's rules of the specification's Restart section
+itself, and two checks hold in every run: the adapter comes up only after
+four restart requests since ``rst_n``, and it sends no data while the peer's
+restart requests arrive. The margins of these checks (two and three slots)
+come from the decode latency, so an adapter that breaks a rule inside them is
+not caught. The data check and the acknowledgment check of ``replay`` have
+not been seen to fail on a faulty adapter.
 
 What the pins cannot show is left to other tests: the decoder's latency (its
 unit bench), an upset in a voter (the lane fault test), and collisions that
 must meet in one exact cycle (a counter cleared as it counts, a bit cleared as
 it is set). Those rules are in the RTL of ``config_registers`` and are not
 timed from the pins.
+
+Link layer unit bench
+---------------------
+
+``tests/link_layer/run.sh`` builds ``link_layer`` with the real decoder and
+encoder and four replay banks on the kit's SRAM model, at widths 32 and 16,
+and loops the link back through a word assembler. Besides full load, link
+errors, scrub corrections, lost flits, a receive reset and a scrub stress of
+300 upsets checked against a shadow copy, it has directed cases for the
+scrub discard window that the pins cannot set up. It watches the scrubber's
+pick by hierarchical reference and offers a host payload so that a build of
+the picked slot starts in the pick cycle or the next, with and without a
+serializer read in the request cycle (``split0`` to ``split3``). It also puts
+a transmit write to a slot with a correctable upset at the verdict, where the
+first rewrite would go, and between the two rewrite rows (``rewrite0`` to
+``rewrite2``). In each case the slot must end holding the new codeword whole,
+with no rewrite after the write and nothing logged. Each case failed on an
+RTL copy without the matching discard check. A read of an old row 0 with a
+new row 1 was never produced, because the new row 1 is written about 19
+cycles after the pick and the scrubber has read both old rows by then.
 
 Voted lanes
 -----------
