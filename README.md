@@ -23,17 +23,17 @@ are the next work, and every open item stands in `signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | bench `workload`, `design.json` runs (commit of this table) |
-| receive flit slot | 128 core cycles | 128 | bench `workload` |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,474 | bench `workload` |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | `make decoder-bench` |
-| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,137 at W = 16 (39,067 at 32) | run 002 |
+| transmit flit slot | 128 core cycles | 128 | bench `workload`, commit 23a9fa4 |
+| receive flit slot | 128 core cycles | 128 | bench `workload`, commit 23a9fa4 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,472 | bench `workload`, commit 23a9fa4 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | `make decoder-bench`, commit 3ba0c32 |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,137 at W = 16 (39,067 at 32) | runs 001 and 002 |
 | utilization over the L | 52% | 52.1% | run 002, floorplan check |
 | core box, die | set at RTL freeze | 1617.6 x 1617.8 um, 2380 x 2380 um | run 002 |
 | setup at 7.5 ns, slow corner | WNS >= 0 | -0.115 ns after global placement, ideal clocks | run 002 |
-| hold, slow and fast | WNS >= 0 | not repaired yet (-0.78 ns at SRAM inputs) | run 002 |
-| RTL line and branch coverage | 90% | passed | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 80%, 70% | `signoff --only mutants` |
+| hold, slow and fast | WNS >= 0 | not repaired yet (-0.78 ns at SRAM inputs, ideal clocks) | run 002 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | `signoff --only coverage`, commit 23a9fa4 |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26), 85% (17) | `signoff --only mutants`, commit 23a9fa4 |
 | static IR drop per core rail | 2% at 1.25 x peak power | not yet run | |
 | electromigration | 70% of the DC limit at 125 C | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -46,7 +46,7 @@ Runs are listed in `runs/runs.csv`, with a record of each in `runs/`.
 |---|---|
 | `rtl/` | the Verilog, one module per file; top `orizaba_chip`, core `orizaba_core` |
 | `tb/` | the top-level bench, acting as host and link peer |
-| `tests/` | the decoder's unit bench, the voted-lane tests, vectors in `tests/cases/` |
+| `tests/` | the decoder and link layer unit benches, the voted-lane tests, vectors in `tests/cases/` |
 | `model/` | the reference model of the flit and code, and the Murphi models |
 | `flow/` | constraints by mode, and the flow scripts driven by `flow/flow.mk` |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -62,9 +62,10 @@ sign-off. `make model` also needs `rumur` (Debian package).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench and mutants through `signoff`, the decoder bench, the voted-lane check, the flow to global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | the CI set: lock, design, bench, coverage and mutants through `signoff`, the decoder bench, the link layer bench, the voted-lane tests, the flow to global placement, `signoff --early` on the placed database, and the floorplan check |
 | `make bench` | the top-level bench on the RTL, all runs |
 | `make decoder-bench` | the decoder's unit bench and its latency |
+| `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
 | `make synth floorplan place` | the flow stages; each restarts only when its inputs' content changes |
 | `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
 
