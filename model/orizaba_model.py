@@ -363,7 +363,7 @@ def decode(received):
                   length=length, roots=roots, locator_ok=locator_ok, crc_ok=crc_ok, header_ok=header_ok)
 
 
-# TEST HELPERS
+# TEST ROUTINES
 
 def random_flit(rng, sequence=None):
     header = pack_header(type=rng.choice(VALID_TYPES), nak=rng.getrandbits(1),

@@ -514,7 +514,7 @@ module link_layer_tb;
         end
     endfunction
 
-    // HELPERS
+    // COMMON TASKS
     task automatic wait_cycles(input integer n);
         repeat (n) @(posedge clk);
     endtask
