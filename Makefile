@@ -34,10 +34,10 @@ link-layer-bench:
 	bash tests/link_layer/run.sh
 
 # EARLY SIGN-OFF ON THE PLACED DATABASE
-early: place
+early: scan
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-floorplan-check: place
+floorplan-check: scan
 	$(FLOORPLAN_CHECK)
 
 voter-check: synth

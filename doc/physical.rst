@@ -8,12 +8,16 @@ west edge, the replay banks in the south-west and the receive banks in the
 north-west, and the logic fills the rest of the L. The supply grid runs on
 TopMetal1 and TopMetal2, and signals use Metal1 to Metal5.
 
-The flow is ``flow/flow.mk`` with the scripts in ``flow/scripts``: synthesis
-(``synth.tcl``), floorplan with pads and power grid (``floorplan.tcl``,
-``pads.tcl``, ``pdn.tcl``) and placement (``place.tcl``). Each stage writes its
-database to ``build/orizaba/STAGE`` and runs again only when the content of its
-inputs changes. ``check_floorplan.tcl`` holds the placed design to the targets
-below.
+The flow is ``flow/flow.mk`` with the scripts in ``flow/scripts``. Its stages
+are synthesis (``synth.tcl``), floorplan with the scan flops, pads and power
+grid (``floorplan.tcl``, ``scan_replace.tcl``, ``pads.tcl``, ``pdn.tcl``),
+placement (``place.tcl``), scan stitching (``scan.tcl``), clock tree and
+repair (``cts.tcl``, ``scan_hold.tcl``), global route (``grt.tcl``),
+detailed route (``route.tcl``), the ECO stage that writes the final database
+(``eco.tcl``) and the GDS (``gds.py`` with the kit's seal ring and fill
+scripts). Each stage writes its database to ``build/orizaba/STAGE`` and runs
+again only when the content of its inputs changes. ``check_floorplan.tcl``
+holds the stitched design to the targets below.
 
 Core and die size
 -----------------
@@ -27,8 +31,8 @@ box, and the box is square::
     W = H = sqrt(9/8 * A_L)
 
 ``A_cells`` counts every standard cell of the synthesized netlist once ABC's
-buffers are removed (placement buffers what needs it). ``A_SRAM`` is six times
-784.48 x 118.78 um.
+buffers are removed (placement buffers what needs it), with every register
+already swapped for its scan flop. ``A_SRAM`` is six times 784.48 x 118.78 um.
 
 The die is the largest of three lengths:
 
@@ -45,19 +49,18 @@ On the full netlist the core decides the die:
 ========================================= =====================
 figure                                    value
 ========================================= =====================
-logic cells (no buffers, ties, pads)      39,067
-standard cell area                        682,871 um2
+logic cells (no buffers, ties, pads)      37,137
+standard cell area, scan flops included   745,805 um2
 SRAM area                                 559,083 um2
-L area at 52%                             2,388,374 um2
-core box W x H                            1639.20 x 1640.52 um
-notch                                     546.24 x 548.10 um
-die                                       2380 x 2380 um
-die from the south pads / the north side  2198 um / 2062 um
+L area at 52%                             2,509,401 um2
+core box W x H                            1680.00 x 1678.32 um
+notch                                     560.16 x 559.44 um
+die                                       2420 x 2420 um
+die from the south pads / the north side  2198 um / 2048 um
 ========================================= =====================
 
-These figures are from the flow run on the RTL of 39,067 logic cells, the first
-netlist of the whole design. They move with the RTL until it is frozen, when
-the outline is fixed.
+These figures are from the flow run on the RTL at ``DECODER_WIDTH`` 16. They
+move with the RTL until it is frozen, when the outline is fixed.
 
 Pad ring
 --------
@@ -107,6 +110,15 @@ replay pair and 290 for the receive pair, which give 120.96 um and 124.74 um.
 A channel also holds the flops that drive the macros and the pin registers.
 Rows are cut 10 um around every macro, which also empties the 20 um between
 the backs of replay banks 1 and 2.
+
+The SRAM's signal pins are 0.26 um squares on Metal2 along its pin edge, and
+the router reaches a pin only where a horizontal track (0.42 um pitch from the
+die origin) crosses it. Stacked by macro heights, channels and halos, three
+banks had their pin rows between tracks, and the router found none of their
+157 pins on the grid. The floorplan therefore moves each bank by the least
+amount on the 5 nm grid, up from the south edge or down from the north edge,
+that puts a track at least 0.06 um inside its pin row. The banks move by 0.14
+to 0.62 um.
 
 Voted lanes
 -----------
@@ -198,33 +210,171 @@ endpoint or unclocked register in any mode, an SRAM outside the L, off the
 grid or overlapping another, an unconnected supply pin, a supply grid that
 does not reach every row and SRAM, and an illegal placement.
 
-Results of the run on the 39,067-cell netlist, with ideal clocks and
-placement parasitics, at 4 threads:
+Results of the run at ``DECODER_WIDTH`` 16, with scan flops, ideal clocks and
+placement parasitics, at 6 threads:
 
 =========================================== =========================================
 figure                                      value
 =========================================== =========================================
-setup WNS / TNS, slow corner                -0.186 ns / -0.711 ns (10 endpoints, in
-                                            the decoder, controller and host credit)
-hold WNS, slow / fast corner                -0.79 ns / -0.33 ns, all at SRAM ``A_DIN``
+setup WNS / TNS, slow corner                -0.525 ns / -0.749 ns (worst at
+                                            ``bist_fail``, the BIST compare that
+                                            gathers all six SRAMs)
+hold WNS / TNS                              -0.675 ns / -152.8 ns, at SRAM ``A_DIN``
                                             pins (hold requirement 1.04 ns at slow)
-utilization over the L                      52.1%, 54.8% with 64,121 um2 of repair
+utilization over the L                      52.2%, 54.6% with 60,019 um2 of repair
                                             buffers
 closest voted copies                        64.3 um
-run time, synthesis to placement            7 min 23 s
 =========================================== =========================================
 
 Setup repair at placement covers the worst fifth of the failing endpoints
-only. Hold is not repaired before the clock tree. Every SRAM input is driven
-straight from a flop, whose clock-to-output at the slow corner is well under
-the macro's 1.04 ns hold time, so hold repair will put a delay cell on each
-macro input, inside the channels.
+only. Hold is not repaired before the clock tree.
+
+Scan
+----
+
+The floorplan swaps each register for its scan twin (``sg13g2_sdfrbpq_1``)
+before it sizes the core, with the scan enable on the ``scan_en`` pad's output
+and each scan input on its own flop's output until stitching. OpenROAD's
+``scan_replace`` crashes on this kit once the power grid exists, and its
+``execute_dft_plan`` adds no lockup latches, so both steps are our own odb
+scripts.
+
+After placement ``scan.tcl`` stitches 16 chains by location. Chains 0 to 7
+enter on ``link_rx_data[7:0]`` and leave on ``link_tx_data[7:0]``, chains 8 to
+15 enter on ``host_rx_data[7:0]`` and leave on ``host_tx_data[7:0]``, each
+through its ``u_scan_out`` multiplexer. The scan input pins are timed in the
+functional mode too, so every chain starts on registers of its own receive
+branch, which are timed against the receive clock like the pins. The other
+registers are cut into 16 blocks of equal count, four bands by height and four
+blocks across each band, the east blocks for the link chains and the west
+blocks for the host chains. Within a block a chain runs in a serpentine of
+20 um strips, with the transmit-branch registers last. Where a chain changes
+clock branch, a lockup latch (``sg13g2_dllrq_1``, reset tied high) clocked by
+the launching branch holds the data for half a cycle, and no chain ends on a
+synchronizer's first stage. ``build/orizaba/scan/scan_chains.rpt`` lists each
+chain with its length, lockups and first and last flop.
+
+================================ ===========================================
+figure                           value
+================================ ===========================================
+scan flops                       6,564
+chain lengths                    405 to 416
+lockup latches                   20
+================================ ===========================================
+
+Clock tree
+----------
+
+The tree follows the clock plan of the specification:
+
+* the ``core_clk`` pad drives every core register, both dividers, the six
+  SRAMs (``A_CLK`` and ``A_BIST_CLK``) and the core-clock inputs of the test
+  clock muxes;
+* the ``link_rx_clk`` and ``host_rx_clk`` pads drive their capture registers
+  through the test clock muxes;
+* each divider drives its transmit port registers through a test clock mux.
+
+The kit's fanout limit of 8 binds clock nets too, so leaves are clustered by
+eight at most, and the trunk is buffered every 200 um (the register tree is 9
+to 10 buffers deep). The tree builder gives the SRAMs a short tree of their
+own, which clocked them about a nanosecond ahead of the registers. Each SRAM
+clock pin therefore gets ``sg13g2_dlygate4sd1_1`` cells until it lies within
+0.25 ns of the registers' mean arrival at the slow corner, where the port
+budgets count from (``build/orizaba/cts/sram_clocks.rpt``).
+
+The constraints are then read again with ``clock_tree_built`` set, which
+propagates every clock, and setup and hold are repaired at the slow, typical
+and fast corners together, followed by detailed placement. A second session
+reads the scan mode, repairs its reset bypass (``rst_n`` to every register
+within 7.5 ns) and the hold of the shift paths.
+
+One tool trap shapes the repair. With all corners loaded in one session, a
+generated clock gets the slow corner's latency at the fast one too, so the
+forwarded-clock outputs show hold misses of 5 ns that are not real. Timed with
+the fast corner alone, as sign-off does, a falling data bit still left its pin
+0.33 ns before the rising forwarded clock, because the 16 mA pad rises slower
+than it falls. Each transmit data and frame pad gets two
+``sg13g2_dlygate4sd3_1`` cells at its input, from the 5.3 ns of setup slack
+that these outputs have at the slow corner, and the flow's repair leaves the
+output hold checks to sign-off.
+
+Routing
+-------
+
+Global routing uses Metal2 to Metal5 with capacity reductions of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, since a crowded Metal2
+slows detailed routing most. Before it, the stage
+
+* gives the scan enable its buffer tree (the case analysis that holds
+  ``scan_en`` in every mode makes repair pass the net by),
+* puts an ``sg13g2_antennanp`` diode beside every SRAM input pin and beside
+  every gate that an SRAM output drives, since the SRAM's abstract carries no
+  antenna values.
+
+After global routing, timing is repaired on the global routes' parasitics, the
+moved nets are routed again, and antennas are repaired with diodes. Fill cells
+(``sg13g2_fill_1`` to ``_8``, no decap cells, which can break M1.b) are placed
+before detailed routing on Metal1 to Metal5. The ECO stage reads the routed
+database, applies the edits listed in ``eco.tcl`` (none yet) and writes the
+final database, its DEF and the timing on extracted parasitics.
+
+GDS
+---
+
+``gds.py`` streams the final DEF with the platform's layer map (pin shapes on
+each metal's pin datatype), replaces every abstract with the kit's layout and
+keeps only the design's own cell tree. The kit's ``sealring.py`` then adds the
+seal ring over the whole die and ``filler.py -rd no_activ`` the metal and
+top-metal fill, both in the top cell.
+
+Status of the flow
+------------------
+
+We ran every stage on the RTL at ``DECODER_WIDTH`` 16, at 6 threads, in a
+build folder of our own. Synthesis to the clock tree ran through ``make``. The
+global-route stage ran its route and timing repair, and we stopped it after 20
+minutes in antenna repair; the repair now runs with ``-allow_congestion`` like
+the rest of the stage, which has not been run yet. The detailed route, ECO and
+GDS stages have therefore not yet run on this flow's own databases. Their
+scripts were run on a global route of the same clock-tree database without the
+stage's repair: the ECO script up to extraction and the GDS steps ran to the
+end, and the detailed route did not converge (1,528 violations after six
+iterations, from 16,487 after the first), with 471 SRAM pins off the routing
+grid. The floorplan now aligns the SRAM pins with the grid; placement, scan
+stitching and the floorplan check ran on it (setup WNS -0.665 ns at placement,
+16 chains, every check item passed), and the stages after it were not run
+again. Global overflow stays near
+1,880, almost all of it across replay bank 3, which needs a floorplan change.
+
+=========================================== ===========================================
+figure                                      value
+=========================================== ===========================================
+scan chains (floorplan check)               16 chains of 405 to 416 flops, 20 lockup
+                                            latches, no forks
+clock tree, register depth                  9 to 10 buffers, mean arrival 2.61 ns at
+                                            the slow corner
+SRAM clock pins                             2.37 to 2.52 ns at the slow corner
+after the tree, slow corner alone           setup -0.22 ns (``bist_fail``), fast
+                                            corner alone: output hold -0.34 ns
+scan mode after the tree                    setup +0.118 ns, hold +0.052 ns
+global route overflow                       1,673 in gcells without capacity, mostly
+                                            across replay bank 3, 210 with tracks
+setup WNS / TNS on global routes            -0.606 ns / -2.4 ns after repair (from
+                                            -5.288 ns / -418.8 ns)
+hold on global routes                       -1.013 ns, a corner-mixing artefact at the
+                                            transmit registers; repair stopped there
+=========================================== ===========================================
+
+The GDS with ``filler.py -rd no_activ`` leaves Activ at 26% and GatPoly at
+4.7% of the die, under the kit's global minimums of 35% and 15%, so the
+density rules will fail until Activ and GatPoly are filled as well.
 
 Floorplan check
 ---------------
 
-``make floorplan-check`` runs ``check_floorplan.tcl`` on the placed database
-and fails on any of these:
+``make floorplan-check`` runs ``check_floorplan.tcl`` on the database of the
+scan stage (placed and stitched) with ``SCAN_REQUIRED=1``, and fails on any
+of these:
 
 ================= ===============================================================
 item              rule
@@ -236,9 +386,12 @@ notch             no instance, no wire or via, a placement blockage and an
                   obstruction on Metal1 to TopMetal2 over it
 pad sides         47 signal pads on their planned sides and facing the core,
                   supply pads by side as above
-SRAM orientation  each bank's orientation and edge as above, placement fixed
+SRAM orientation  each bank's orientation and edge as above (bank 0 of each kind
+                  within one track pitch of its core edge), placement fixed
 routing layers    top signal layer Metal5, no signal shape above it
 voted lanes       the three copies of every lane register at least 20 um apart
-scan chains       16 chains once scan flops exist; before that it is reported
-                  as not yet judged, and ``SCAN_REQUIRED=1`` makes it a failure
+scan chains       16 chains, followed from each flop's ``Q`` through buffers,
+                  delay cells and lockup latches, and no forks; without scan
+                  flops it is reported as not yet judged, and
+                  ``SCAN_REQUIRED=1`` makes that a failure
 ================= ===============================================================

@@ -14,19 +14,39 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
 PLACE_DB := $(FLOW_BUILD)/place/$(FLOW_TOP).odb
-PLACED_ODB := $(PLACE_DB)
-FLOORPLAN_CHECK := CHECK_DB=$(PLACE_DB) $(OPENROAD) flow/scripts/check_floorplan.tcl
+SCAN_DB := $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
+CTS_DB := $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
+GRT_DB := $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
+ROUTE_DB := $(FLOW_BUILD)/route/$(FLOW_TOP).odb
+FINAL_DB := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
+FINAL_GDS := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+PLACED_ODB := $(SCAN_DB)
+FLOORPLAN_CHECK := CHECK_DB=$(SCAN_DB) SCAN_REQUIRED=1 $(OPENROAD) flow/scripts/check_floorplan.tcl
+KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 SYNTH_INPUTS := $(RTL_FILES) flow/scripts/synth.tcl
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/pads.tcl flow/scripts/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/constraints.tcl flow/scripts/place.tcl $(CONSTRAINTS)
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/pads.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/place.tcl $(CONSTRAINTS)
+SCAN_INPUTS := $(PLACE_DB) flow/scripts/setup.tcl flow/scripts/scan.tcl flow/scripts/constraints.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/cts.tcl flow/scripts/scan_hold.tcl $(CONSTRAINTS)
+GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl $(CONSTRAINTS)
+ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl
+FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco.tcl $(CONSTRAINTS)
+GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py
 
-.PHONY: synth floorplan place flow-clean FORCE
+.PHONY: synth floorplan place scan cts grt route final gds flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
 
 # CONTENT STAMPS
 # A stage's stamp holds the sha256 of its inputs' names and contents (and of settings that change its result),
@@ -48,6 +68,24 @@ $(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 $(FLOW_BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(NUM_THREADS))
 
+$(FLOW_BUILD)/scan/inputs.sha256: $(PLACE_DB) FORCE
+	$(call content_stamp,$(SCAN_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/cts/inputs.sha256: $(SCAN_DB) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/grt/inputs.sha256: $(CTS_DB) FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/route/inputs.sha256: $(GRT_DB) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/gds/inputs.sha256: $(FINAL_DB) FORCE
+	$(call content_stamp,$(GDS_INPUTS),)
+
 # STAGES
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha256
 	printf '%s\n' $(RTL_FILES) > $(FLOW_BUILD)/synth/rtl.list
@@ -62,13 +100,50 @@ $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha256
 	cat $(FLOW_BUILD)/floorplan/floorplan.rpt
 
 $(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha256
-	for mode in scan bist; do \
-		MODE=$$mode $(OPENROAD) flow/scripts/constraints.tcl > $(FLOW_BUILD)/place/constraints_$$mode.log 2>&1 \
-			|| { tail -30 $(FLOW_BUILD)/place/constraints_$$mode.log; exit 1; }; \
-	done
 	$(OPENROAD) flow/scripts/place.tcl > $(FLOW_BUILD)/place/place.log 2>&1 \
 		|| { tail -30 $(FLOW_BUILD)/place/place.log; exit 1; }
 	cat $(FLOW_BUILD)/place/wns.rpt
 
+# A stage runs its script into a log of its own and shows the log's tail when it fails.
+define run_stage
+	$(2) > $(FLOW_BUILD)/$(1) 2>&1 || { tail -30 $(FLOW_BUILD)/$(1); exit 1; }
+endef
+
+$(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
+	$(call run_stage,scan/scan.log,$(OPENROAD) flow/scripts/scan.tcl)
+	for mode in scan bist; do \
+		$(call run_stage,scan/constraints_$$mode.log,CHECK_DB=$@ MODE=$$mode $(OPENROAD) flow/scripts/constraints.tcl); \
+	done
+	cat $(FLOW_BUILD)/scan/scan_chains.rpt
+
+$(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call run_stage,cts/cts.log,$(OPENROAD) flow/scripts/cts.tcl)
+	$(call run_stage,cts/scan_hold.log,$(OPENROAD) flow/scripts/scan_hold.tcl)
+	cat $(FLOW_BUILD)/cts/timing_func.rpt $(FLOW_BUILD)/cts/timing_scan.rpt
+
+$(GRT_DB): $(FLOW_BUILD)/grt/inputs.sha256
+	$(call run_stage,grt/grt.log,$(OPENROAD) flow/scripts/grt.tcl)
+	cat $(FLOW_BUILD)/grt/timing_grt.rpt
+
+$(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
+	$(call run_stage,route/route.log,$(OPENROAD) flow/scripts/route.tcl)
+	tail -5 $(FLOW_BUILD)/route/antenna.rpt
+
+$(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
+	$(call run_stage,final/eco.log,$(OPENROAD) flow/scripts/eco.tcl)
+	cat $(FLOW_BUILD)/final/timing_final.rpt
+
+# GDS
+# The layout is streamed from the DEF, then the kit's seal ring and its metal and top-metal fill are
+# added in the top cell.
+$(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
+	$(call run_stage,gds/stream.log,$(KLAYOUT) -rd def_file=$(FLOW_BUILD)/final/$(FLOW_TOP).def \
+		-rd gds_file=$(FLOW_BUILD)/gds/streamed.gds -r flow/scripts/gds.py)
+	$(call run_stage,gds/sealring.log,$(KLAYOUT) -rd input=$(FLOW_BUILD)/gds/streamed.gds \
+		-rd output=$(FLOW_BUILD)/gds/sealed.gds -rd width=$$(cat $(FLOW_BUILD)/final/die_um) \
+		-rd height=$$(cat $(FLOW_BUILD)/final/die_um) -r $(KIT_SCRIPTS)/sealring.py)
+	$(call run_stage,gds/fill.log,$(KLAYOUT) -rd output_file=$@ -rd no_activ -r $(KIT_SCRIPTS)/filler.py \
+		$(FLOW_BUILD)/gds/sealed.gds)
+
 flow-clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/place
+	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan place scan cts grt route final gds)

@@ -32,13 +32,12 @@ inside an SRAM outline                              1,758
 outside, mostly west of the core at the host pads   641
 =================================================== ===========
 
-The gcells of no capacity lie on the rows of the SRAM pins, 12 to 20 um inside
-the macro's pin edge (``u_core.replay_data_in[*]`` and
-``u_core.u_replay_bank3.macro_data_out[*]`` are the most frequent), and on the
-inner edge of the west pads. Those pins reach into obstructed area, so the
-global router charges the pin's own gcell with a wire that has no track. No
-iteration can remove that overflow; the detailed router reaches the pins from
-the channel side.
+The sources named in those gcells are mostly ``u_core.replay_data_in[*]``
+and ``u_core.u_replay_bank3.macro_data_out[*]``. We first took them for pin
+access inside the macro's pin edge; the record of the SRAM pin grid shows that
+they are nets crossing replay bank 3 from top to bottom, where Metal2 is
+blocked and Metal4 has only the gaps between the macro's stripes. No iteration
+can remove that overflow.
 
 Decision
 --------
@@ -47,7 +46,5 @@ For lack of time the route is kept with ``-allow_congestion`` after 10
 iterations, and the stage reports the overflow of gcells without capacity apart
 from the overflow of gcells with tracks (``build/orizaba/grt/overflow.rpt``).
 The overflow in gcells with tracks (158 in the failed run) was not brought to
-zero before detailed routing, against our own rule. What remains to try: the
-SRAM pin rows as routing-blockage-free access regions, a smaller Metal2
-reduction near the west pads, and the channel mouth beside replay bank 3
-(x 1100 to 1150 um, y 800 to 950 um), which carries the rest.
+zero before detailed routing, against our own rule. What remains to try is a
+floorplan change behind replay bank 3 (see the record of the SRAM pin grid).

@@ -4,4 +4,7 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 003,2026-12-20,4c95da4,global placement,-0.302,-1.016,-0.786,n/a,n/a,see record,CI run from a fresh clone; 37183 logic cells after the restart rules; ideal clocks; hold not repaired
 010,2026-12-20,311e71c + flow changes (uncommitted),scan,-0.525,-0.749,-0.675,n/a,n/a,1366174,scan flops swapped before core sizing; 16 chains 405-416 flops; 20 lockup latches; figures from placement (ideal clocks); first stitching gave -3.579 at SCD after the tree
 011,2026-12-20,311e71c + flow changes (uncommitted),cts,-0.474,-3.388,-5.189,n/a,n/a,1422146,all corners in one session; worst hold is the forwarded-clock artefact; one corner alone: slow setup -0.22 (bist_fail); fast output hold -0.34; scan mode +0.118/+0.052
-012,2026-12-20,311e71c + flow changes (uncommitted),global route,n/a,n/a,n/a,2399,n/a,n/a,GRT-0116 after 50 iterations; 2241 of 2399 in gcells of no capacity at SRAM and pad pins
+012,2026-12-20,311e71c + flow changes (uncommitted),global route,n/a,n/a,n/a,2399,n/a,n/a,GRT-0116 after 50 iterations; 2241 of 2399 in gcells of no capacity (later traced to nets crossing replay bank 3)
+013,2026-12-20,311e71c + flow changes (uncommitted),global route,-0.606,-2.4,-1.013,1883,n/a,1438456,10 iterations with -allow_congestion (1673 in gcells without capacity; 210 with tracks); WNS -5.288 before repair; hold is the transmit-register artefact; antenna repair did not end in 20 min and was stopped
+014,2026-12-20,311e71c + flow changes (uncommitted),detailed route (probe),n/a,n/a,n/a,1883,1528,n/a,route.tcl on a global route without repair; 471 SRAM pins off the track grid (DRT-0418); stopped after 6 iterations; floorplan now aligns the banks; overflow unchanged at 1878 (replay bank 3 crossing)
+015,2026-12-20,311e71c + flow changes (uncommitted),scan (aligned SRAMs),-0.665,-1.258,-0.674,n/a,n/a,n/a,floorplan moves the banks 0.14-0.62 um so every SRAM pin has a track; placement and scan reran; floorplan check passed with 16 chains; later stages not rerun

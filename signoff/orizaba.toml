@@ -41,3 +41,14 @@ sdc = ["flow/constraints/orizaba_bist.sdc"]
 [[timing.macro_pin]]
 name = ["u_pad_link_tx_*/pad", "u_pad_host_tx_*/pad", "u_pad_alarm/pad", "u_pad_bist_done/pad"]
 reason = "the 16 mA output pad's Liberty limits its pin to 2.1 pF, below the 10 pF board load, while its tables reach 15 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are stitched on the placed database, and the functional mode holds the scan enable and the test mode low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"

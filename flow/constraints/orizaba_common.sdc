@@ -105,3 +105,9 @@ if {$functional} {
         set_false_path -hold -from $core_clocks -to [get_clocks $receive]
     }
 }
+
+# PROPAGATED CLOCKS
+# Once the tree is built, the flow reads these constraints again with clock_tree_built set.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}

@@ -189,7 +189,9 @@ judge [expr {[llength $wrong] == 0 && $signal_pads == 47}] pad_sides \
 
 # SRAM ORIENTATION
 # Replay banks 0 and 2 face up (MX) with 1 and 3 facing down onto them; receive bank 0 sits at the north
-# edge facing down onto bank 1. All stand against the core's west edge, bank 0 of each kind at its edge.
+# edge facing down onto bank 1. All stand against the core's west edge, bank 0 of each kind at its edge,
+# where the floorplan may leave less than one track pitch to put the pins on the routing grid.
+set track_pitch [expr {round(0.42 * $dbu)}]
 set planned_orient {replay_bank0 MX replay_bank1 R0 replay_bank2 MX replay_bank3 R0 receive_bank0 R0 receive_bank1 MX}
 set wrong {}
 set found 0
@@ -203,8 +205,8 @@ foreach inst [$block getInsts] {
     lassign [box_of $inst] x0 y0 x1 y1
     if {[$inst getOrient] ne [dict get $planned_orient $bank]} { lappend wrong "$bank [$inst getOrient]" }
     if {$x0 != $core_x0} { lappend wrong "$bank off the west edge" }
-    if {$bank eq "replay_bank0" && $y0 != $core_y0} { lappend wrong "$bank off the south edge" }
-    if {$bank eq "receive_bank0" && $y1 != $core_y1} { lappend wrong "$bank off the north edge" }
+    if {$bank eq "replay_bank0" && $y0 - $core_y0 >= $track_pitch} { lappend wrong "$bank off the south edge" }
+    if {$bank eq "receive_bank0" && $core_y1 - $y1 >= $track_pitch} { lappend wrong "$bank off the north edge" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { lappend wrong "$bank not fixed" }
 }
 judge [expr {$found == 6 && [llength $wrong] == 0}] sram_orientation "$found banks, [llength $wrong] wrong: [lrange $wrong 0 3]"
@@ -263,7 +265,8 @@ judge [expr {[dict size $registers] > 0 && $incomplete == 0 && $closest >= 20.0}
         [dict size $registers] $incomplete $closest $closest_name]
 
 # SCAN CHAINS
-# A chain is followed from each scan flop's Q through buffers and inverters to the next scan input.
+# A chain is followed from each scan flop's Q through buffers, inverters and lockup latches to the next
+# scan input.
 # Until scan is inserted there are no scan flops, and the item is reported as not yet judged; with
 # SCAN_REQUIRED=1 that is a failure.
 proc scan_loads {term} {
@@ -280,7 +283,7 @@ proc scan_loads {term} {
             set master [[$load getInst] getMaster]
             if {[[$load getMTerm] getName] eq "SCD"} {
                 lappend found [$load getInst]
-            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate|dllrq)} [$master getName]]} {
                 foreach out [[$load getInst] getITerms] {
                     if {[$out isOutputSignal]} { lappend frontier [$out getNet] }
                 }

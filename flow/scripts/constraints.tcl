@@ -1,4 +1,4 @@
-set start_database $::env(FLOW_BUILD)/floorplan/orizaba_chip.odb
+set start_database $::env(CHECK_DB)
 source flow/scripts/setup.tcl
 
 # Each mode is read in a session of its own, since constraints read later would add to the earlier ones.

@@ -19,6 +19,10 @@ proc snap {value step} {
 # ABC's buffers are removed here; placement buffers only the nets that need it.
 remove_buffers
 
+# SCAN FLOPS
+source flow/scripts/scan_replace.tcl
+record "$swapped registers swapped for scan flops"
+
 # CORE SIZE
 # The core is an L: a W x H box with the north-east W/3 x H/3 corner cut out, so its area is 8/9 of the box.
 set utilization 0.52
@@ -137,25 +141,53 @@ lassign $channels replay_low_channel replay_high_channel receive_channel
 # SRAM PLACEMENT
 # Replay banks stand in the south-west in two facing pairs, receive banks in the north-west in one.
 # A bank with its pins up is mirrored about the x axis (MX), since the pins lie on the bottom edge at R0.
-proc place_sram {inst x y orient} {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    $inst setPlacementStatus FIRM
-    record [format "%s %s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
+#
+# The SRAM's signal pins are 0.26 um squares on Metal2 at its pin edge, and the router reaches one only
+# where a 0.42 um horizontal track crosses it. A bank is therefore moved by the least amount, up from the
+# south or down from the north, that puts a track at least 0.06 um inside its row of pins; three banks
+# had no pin on the grid before (DRT-0418 on all 157 pins).
+proc pin_aligned {inst y orient direction} {
+    global dbu macro_height
+    set pitch [expr {round(0.42 * $dbu)}]
+    set pin_low 1e9
+    set pin_high -1e9
+    foreach pin [[[$inst getMaster] findMTerm {A_DIN[0]}] getMPins] {
+        foreach box [$pin getGeometry] {
+            set pin_low [expr {min($pin_low, [$box yMin])}]
+            set pin_high [expr {max($pin_high, [$box yMax])}]
+        }
+    }
+    set height [expr {round($macro_height * $dbu)}]
+    if {$orient eq "MX"} { lassign [list [expr {$height - $pin_high}] [expr {$height - $pin_low}]] pin_low pin_high }
+    set margin [expr {round(0.06 * $dbu)}]
+    set base [expr {round($y * $dbu)}]
+    for {set shift 0} {abs($shift) <= $pitch} {incr shift [expr {5 * $direction}]} {
+        set low [expr {$base + $shift + $pin_low + $margin}]
+        set track [expr {(($low + $pitch - 1) / $pitch) * $pitch}]
+        if {$track <= $base + $shift + $pin_high - $margin} { return [expr {double($base + $shift) / $dbu}] }
+    }
+    error "no place on the track grid for the pins of [$inst getName]"
 }
 
-set y $core_y0
-place_sram [sram {replay_bank0\M}] $core_x0 $y MX
+proc place_sram {inst x y orient direction} {
+    set y [pin_aligned $inst $y $orient $direction]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    record [format "%s %s at (%.3f, %.3f)" [$inst getName] $orient $x $y]
+    return $y
+}
+
+set y [place_sram [sram {replay_bank0\M}] $core_x0 $core_y0 MX 1]
 set y [expr {$y + $macro_height + $replay_low_channel}]
-place_sram [sram {replay_bank1\M}] $core_x0 $y R0
+set y [place_sram [sram {replay_bank1\M}] $core_x0 $y R0 1]
 set y [expr {$y + $macro_height + 2 * $halo}]
-place_sram [sram {replay_bank2\M}] $core_x0 $y MX
+set y [place_sram [sram {replay_bank2\M}] $core_x0 $y MX 1]
 set y [expr {$y + $macro_height + $replay_high_channel}]
-place_sram [sram {replay_bank3\M}] $core_x0 $y R0
+set y [place_sram [sram {replay_bank3\M}] $core_x0 $y R0 1]
 set replay_top [expr {$y + $macro_height}]
-set y [expr {$core_y1 - $macro_height}]
-place_sram [sram {receive_bank0\M}] $core_x0 $y R0
+set y [place_sram [sram {receive_bank0\M}] $core_x0 [expr {$core_y1 - $macro_height}] R0 -1]
 set y [expr {$y - $receive_channel - $macro_height}]
-place_sram [sram {receive_bank1\M}] $core_x0 $y MX
+set y [place_sram [sram {receive_bank1\M}] $core_x0 $y MX -1]
 set receive_bottom $y
 stop_if {$receive_bottom - $replay_top < 2 * $halo} "the SRAM columns overlap: replay top $replay_top, receive bottom $receive_bottom"
 

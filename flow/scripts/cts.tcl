@@ -1,0 +1,75 @@
+set start_database $::env(FLOW_BUILD)/scan/orizaba_chip.odb
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+set reports $build/cts
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+read_constraints func
+check_constraints func
+
+# CLOCK TREE
+# The plan, by root:
+#   core_clk pad      every core flop, the six SRAMs (A_CLK and A_BIST_CLK), both dividers, and the
+#                     test clock muxes' core_clk inputs;
+#   link_rx_clk pad   through u_link_rx_clock_mux, the link capture flops;
+#   host_rx_clk pad   through u_host_rx_clock_mux, the host capture flops;
+#   dividers          through u_link_tx_clock_mux and u_host_tx_clock_mux, the transmit port registers.
+# The kit's fanout limit of 8 binds clock nets too, so leaves are clustered by eight at most. The trunk
+# from the core_clk pad is buffered every 200 um; at 100 um the register tree was 16 levels deep. Trees
+# keep the default rules, since repair after the tree stops with ODB-0445 on the non-default ones.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+# PROPAGATED CLOCKS
+# The constraints are read again with the tree built, so that every clock is propagated.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# The tree builder gives the SRAMs a short tree of their own, well ahead of the registers. Each SRAM
+# clock pin (A_CLK and A_BIST_CLK, on leaves of their own) gets the shortest delay cells until it is
+# within 0.25 ns of the registers' mean arrival at the slow corner, where the port budgets count from.
+set core_pins [lsearch -all -inline -glob [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {get_full_name $pin}] */CLK]
+set mean [expr {[tcl::mathop::+ {*}[lmap pin $core_pins {get_property [get_pins $pin] arrival_max_rise}]] / [llength $core_pins]}]
+set handle [open $reports/sram_clocks.rpt w]
+puts $handle [format "core_clk register mean arrival at slow %.3f ns over %d registers" $mean [llength $core_pins]]
+foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach name {A_CLK A_BIST_CLK} {
+        set clock [get_pins [get_full_name $sram]/$name]
+        set before [get_property $clock arrival_max_rise]
+        set added 0
+        while {$mean - [get_property $clock arrival_max_rise] > 0.25 && $added < 16} {
+            set box [[sta::sta_to_db_inst $sram] getBBox]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+                -buffer_name [get_name $sram]_${name}_delay$added
+            incr added
+        }
+        puts $handle [format "%s: %.3f ns, %d delay cells, %.3f ns" [get_full_name $clock] $before $added \
+            [get_property $clock arrival_max_rise]]
+    }
+}
+close $handle
+puts [read [open $reports/sram_clocks.rpt]]
+detailed_placement
+report_clock_latency_summary $reports/latency_before_repair.rpt
+
+# REPAIR
+# Setup first, then hold at every corner; the SRAM data inputs need about 1 ns of hold at the slow corner.
+set_max_transition 0.75 [current_design]
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_connect
+set missing [unconnected_supply_pins]
+stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+
+estimate_parasitics -placement
+report_timing_summary $reports func
+write_db $build/cts/tree.odb
