@@ -15,9 +15,12 @@ for the host, and a memory BIST and 16 scan chains test the chip.
 The picture is the placed chip of run 002 (global placement), drawn by
 `flow/scripts/picture.py`.
 
-**Status: not signed off.** The RTL, the benches and the flow through global
-placement are in place. Clock tree, routing, GDS and the whole sign-off run
-are the next work, and every open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL, the benches, the constraints and the
+flow through scan stitching are in place and run in CI. The clock tree has
+been built (runs 010 and 011), but global routing still overflows across
+replay bank 3 (runs 012 to 014), so there is no routed database or GDS yet,
+and the whole sign-off run has not been made. Every open item stands in
+`signoff/pending` or in the table below.
 
 ## Targets and results
 
@@ -30,10 +33,12 @@ are the next work, and every open item stands in `signoff/pending`.
 | logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,137 at W = 16 (39,067 at 32) | runs 001 and 002 |
 | utilization over the L | 52% | 52.1% | run 002, floorplan check |
 | core box, die | set at RTL freeze | 1617.6 x 1617.8 um, 2380 x 2380 um | run 002 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | -0.115 ns after global placement, ideal clocks | run 002 |
-| hold, slow and fast | WNS >= 0 | not repaired yet (-0.78 ns at SRAM inputs, ideal clocks) | run 002 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | -0.302 ns after global placement (ideal clocks); -0.22 ns after the clock tree | runs 003 and 011 |
+| hold, slow and fast | WNS >= 0 | after the clock tree, one corner at a time: fast output hold -0.34 ns on the transmit pins | run 011 |
+| scan chains | 16, by location | 16 chains of 405 to 416 flops, 20 lockup latches | run 010 |
 | RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | `signoff --only coverage`, commit 23a9fa4 |
 | mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26), 85% (17) | `signoff --only mutants`, commit 23a9fa4 |
+| global route overflow | 0 | 1,883 | run 013 |
 | static IR drop per core rail | 2% at 1.25 x peak power | not yet run | |
 | electromigration | 70% of the DC limit at 125 C | not yet run | |
 | DRC, LVS, antennas | clean | not yet run | |
@@ -66,7 +71,8 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make bench` | the top-level bench on the RTL, all runs |
 | `make decoder-bench` | the decoder's unit bench and its latency |
 | `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
-| `make synth floorplan place` | the flow stages; each restarts only when its inputs' content changes |
+| `make synth floorplan place scan cts grt route final gds` | the flow stages; each saves a database and restarts only when its inputs' content changes |
+| `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run (the own checks of the final netlist are not written yet) |
 | `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
 
 `make test` is the test command that CI runs. Set `NUM_THREADS` to pin the
@@ -75,5 +81,7 @@ thread count (default 4).
 ## Open items
 
 `signoff/pending` lists every check that does not pass yet with its figure and
-cause. The scan chains are not judged by the floorplan check until scan is
-inserted. RTL freeze has not been declared.
+cause. The whole sign-off run, the gate-level simulations, the scan shift and
+BIST simulations on the final netlist, the four-state reset simulation, the
+IR-drop and electromigration checks, DRC and LVS have not been run, since
+there is no routed layout yet. RTL freeze has not been declared.
