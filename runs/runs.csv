@@ -2,6 +2,7 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 001,2026-12-20,5c6df8f (DECODER_WIDTH 32),global placement,-0.186,-0.711,-0.785,n/a,n/a,1299556,first full netlist; 39067 logic cells; ideal clocks; hold not repaired
 002,2026-12-20,fee3aac + DECODER_WIDTH 16,global placement,-0.115,-0.365,-0.784,n/a,n/a,1266015,37137 logic cells; ideal clocks; hold not repaired
 003,2026-12-20,4c95da4,global placement,-0.302,-1.016,-0.786,n/a,n/a,see record,CI run from a fresh clone; 37183 logic cells after the restart rules; ideal clocks; hold not repaired
+004,2026-12-20,c96448e,scan,-0.141,-0.349,-0.673,n/a,n/a,see record,CI run from a fresh clone; scan flops swapped before sizing; core 1681.0 x 1682.1 um; die 2421 um; 16 chains stitched; placement figures with ideal clocks
 010,2026-12-20,311e71c + flow changes (uncommitted),scan,-0.525,-0.749,-0.675,n/a,n/a,1366174,scan flops swapped before core sizing; 16 chains 405-416 flops; 20 lockup latches; figures from placement (ideal clocks); first stitching gave -3.579 at SCD after the tree
 011,2026-12-20,311e71c + flow changes (uncommitted),cts,-0.474,-3.388,-5.189,n/a,n/a,1422146,all corners in one session; worst hold is the forwarded-clock artefact; one corner alone: slow setup -0.22 (bist_fail); fast output hold -0.34; scan mode +0.118/+0.052
 012,2026-12-20,311e71c + flow changes (uncommitted),global route,n/a,n/a,n/a,2399,n/a,n/a,GRT-0116 after 50 iterations; 2241 of 2399 in gcells of no capacity (later traced to nets crossing replay bank 3)

@@ -31,9 +31,9 @@ and the whole sign-off run has not been made. Every open item stands in
 | scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,472 | bench `workload`, commit 23a9fa4 |
 | decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | `make decoder-bench`, commit 3ba0c32 |
 | logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,137 at W = 16 (39,067 at 32) | runs 001 and 002 |
-| utilization over the L | 52% | 52.1% | run 002, floorplan check |
-| core box, die | set at RTL freeze | 1617.6 x 1617.8 um, 2380 x 2380 um | run 002 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | -0.302 ns after global placement (ideal clocks); -0.22 ns after the clock tree | runs 003 and 011 |
+| utilization over the L | 52% | 52.1% with scan flops | run 004, floorplan check |
+| core box, die | set at RTL freeze | 1681.0 x 1682.1 um, 2421 x 2421 um | run 004 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | -0.141 ns after global placement with scan flops (ideal clocks); -0.22 ns after the clock tree | runs 004 and 011 |
 | hold, slow and fast | WNS >= 0 | after the clock tree, one corner at a time: fast output hold -0.34 ns on the transmit pins | run 011 |
 | scan chains | 16, by location | 16 chains of 405 to 416 flops, 20 lockup latches | run 010 |
 | RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | `signoff --only coverage`, commit 23a9fa4 |
