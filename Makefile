@@ -8,6 +8,7 @@ BUILD := build
 
 include flow/flow.mk
 include model/model.mk
+include tests/checks.mk
 
 .PHONY: help test ci-signoff decoder-bench link-layer-bench voter-check bench early floorplan-check signoff
 
@@ -18,7 +19,9 @@ help:
 	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases"
 	@echo "make synth floorplan place   the flow stages"
 	@echo "make model           the Murphi models (outside CI)"
-	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off"
+	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off and our own checks"
+	@echo "make own-checks      our own checks on the final database and the sign-off's drop analysis"
+	@echo "make own-checks-negative  each of our own checks on its bad input, where it must fail"
 
 # FUNCTION
 ci-signoff:
@@ -49,5 +52,9 @@ test:
 
 # FULL SIGN-OFF
 # From a clean checkout every stage runs; otherwise the content stamps rebuild what changed.
+# Our own checks run after the sign-off command, whatever its verdict, and make fails if either does.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/orizaba
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out $(BUILD)/signoff/orizaba || status=$$?; \
+	$(MAKE) --no-print-directory own-checks SIGNOFF_OUT=$(BUILD)/signoff/orizaba || status=1; \
+	exit $$status

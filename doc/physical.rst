@@ -94,10 +94,18 @@ The SRAMs have all their signal pins on one long edge (the bottom edge at R0),
 so they are placed in facing pairs with the pins of both macros on one
 channel. From the south edge: replay bank 0 (MX, pins up), the channel, bank 1
 (R0, pins down), bank 2 back to back with bank 1 (MX), the channel, bank 3
-(R0). At the north edge receive bank 0 (R0, pins down) faces receive bank 1
-(MX) across their channel. Every bank stands against the core's west edge, so
-each channel is closed to the west and opens to the east, towards the
-controller and the decoder.
+(R0), and receive bank 1 back to back with bank 3 (MX, pins up). Receive
+bank 0 stands at the north edge (R0, pins down) and faces receive bank 1
+across the rest of the west column, which is their channel. Every bank stands
+against the core's west edge, so each channel is closed to the west and opens
+to the east, towards the controller and the decoder.
+
+No bank turns its back to open rows. In the first arrangement the receive pair
+stood together at the north edge, and the rows between the two pairs lay
+behind replay bank 3. The placer put cells of bank 3's channel there, and
+their nets crossed the macro, where Metal2 and Metal3 are blocked and Metal4
+has only the gaps between its stripes: 1,579 of the 1,878 overflow of global
+routing lay across bank 3 (see the record of the SRAM pin grid).
 
 A channel must carry every net of its pair east to its mouth. These run on
 Metal3 and Metal5, the horizontal layers, at 0.42 um pitch, and we allow half
@@ -109,7 +117,7 @@ The nets are counted from the netlist (tied pins left out): 281 for each
 replay pair and 290 for the receive pair, which give 120.96 um and 124.74 um.
 A channel also holds the flops that drive the macros and the pin registers.
 Rows are cut 10 um around every macro, which also empties the 20 um between
-the backs of replay banks 1 and 2.
+the backs of replay banks 1 and 2 and those of replay bank 3 and receive bank 1.
 
 The SRAM's signal pins are 0.26 um squares on Metal2 along its pin edge, and
 the router reaches a pin only where a horizontal track (0.42 um pitch from the

@@ -29,10 +29,12 @@ SYNTH_INPUTS := $(RTL_FILES) flow/scripts/synth.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/pads.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/place.tcl $(CONSTRAINTS)
 SCAN_INPUTS := $(PLACE_DB) flow/scripts/setup.tcl flow/scripts/scan.tcl flow/scripts/constraints.tcl $(CONSTRAINTS)
-CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/cts.tcl flow/scripts/scan_hold.tcl $(CONSTRAINTS)
-GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl $(CONSTRAINTS)
+CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl \
+	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
+GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl
-FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco.tcl $(CONSTRAINTS)
+FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco.tcl flow/scripts/final_timing.tcl \
+	$(CONSTRAINTS)
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py
 
 .PHONY: synth floorplan place scan cts grt route final gds flow-clean FORCE
@@ -116,13 +118,25 @@ $(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
 	done
 	cat $(FLOW_BUILD)/scan/scan_chains.rpt
 
+# The tree is built and repaired at the slow corner, then each mode is repaired one corner a session,
+# and the functional mode's setup is repaired last.
+CTS_REPAIRS := func:fast:hold scan:slow:design+setup+hold scan:fast:hold bist:slow:setup+hold bist:fast:hold func:slow:setup
+
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
-	$(call run_stage,cts/cts.log,$(OPENROAD) flow/scripts/cts.tcl)
-	$(call run_stage,cts/scan_hold.log,$(OPENROAD) flow/scripts/scan_hold.tcl)
-	cat $(FLOW_BUILD)/cts/timing_func.rpt $(FLOW_BUILD)/cts/timing_scan.rpt
+	$(call run_stage,cts/cts.log,CORNERS=slow $(OPENROAD) flow/scripts/cts.tcl)
+	previous=$(FLOW_BUILD)/cts/tree.odb; \
+	for repair in $(CTS_REPAIRS); do \
+		IFS=: read -r mode corner steps <<< "$$repair"; \
+		next=$(FLOW_BUILD)/cts/repair_$${mode}_$$corner.odb; \
+		$(call run_stage,cts/repair_$${mode}_$$corner.log,REPAIR_IN=$$previous REPAIR_OUT=$$next REPAIR_STAGE=cts \
+			MODE=$$mode CORNERS=$$corner REPAIR_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/repair.tcl); \
+		previous=$$next; \
+	done; \
+	cp $$previous $@
+	cat $(FLOW_BUILD)/cts/timing_func_slow.rpt $(FLOW_BUILD)/cts/timing_func_fast.rpt
 
 $(GRT_DB): $(FLOW_BUILD)/grt/inputs.sha256
-	$(call run_stage,grt/grt.log,$(OPENROAD) flow/scripts/grt.tcl)
+	$(call run_stage,grt/grt.log,CORNERS=slow $(OPENROAD) flow/scripts/grt.tcl)
 	cat $(FLOW_BUILD)/grt/timing_grt.rpt
 
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
@@ -131,7 +145,10 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	$(call run_stage,final/eco.log,$(OPENROAD) flow/scripts/eco.tcl)
-	cat $(FLOW_BUILD)/final/timing_final.rpt
+	for corner in slow fast; do \
+		$(call run_stage,final/timing_$$corner.log,CORNERS=$$corner $(OPENROAD) flow/scripts/final_timing.tcl); \
+	done
+	cat $(FLOW_BUILD)/final/timing_final_slow.rpt $(FLOW_BUILD)/final/timing_final_fast.rpt
 
 # GDS
 # The layout is streamed from the DEF, then the kit's seal ring and its metal and top-metal fill are

@@ -58,9 +58,34 @@ puts [read [open $reports/sram_clocks.rpt]]
 detailed_placement
 report_clock_latency_summary $reports/latency_before_repair.rpt
 
-# REPAIR
-# Setup first, then hold at every corner; the SRAM data inputs need about 1 ns of hold at the slow corner.
+# FORWARDED CLOCK OUTPUTS
+# Data and forwarded clock leave through the same pad type, but the pad rises slower than it falls: at
+# the fast corner a falling data bit reached its pin 0.33 ns before the rising clock. Each transmit data
+# and frame pad therefore gets two delay cells at its input, from the 5.3 ns of setup slack that these
+# outputs have at the slow corner.
+set transmit_pads [get_cells {u_pad_link_tx_data_* u_pad_link_tx_frame u_pad_host_tx_data_* u_pad_host_tx_frame}]
+foreach pad $transmit_pads {
+    set input [get_pins [get_full_name $pad]/c2p]
+    set box [[sta::sta_to_db_inst $pad] getBBox]
+    foreach stage {0 1} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input -buffer_name [get_name $pad]_hold$stage \
+            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    }
+}
+source flow/scripts/transmit_hold.tcl
+
+# SCAN ENABLE TREE
+# scan_en is held by case analysis in every mode, and repair passes a constant net by, which left its
+# 6,565 loads on one unbuffered net. It is released for one repair to get its buffer tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# REPAIR
+# This session loads the slow corner only: setup, and the SRAM data inputs' hold (about 1 ns at the slow
+# corner). Hold at the fast corner and the scan mode follow in sessions of their own.
 repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
@@ -71,5 +96,5 @@ set missing [unconnected_supply_pins]
 stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
 
 estimate_parasitics -placement
-report_timing_summary $reports func
+report_timing_summary $reports func_tree
 write_db $build/cts/tree.odb

@@ -33,18 +33,12 @@ check_antennas -report_file $reports/antenna.rpt
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/final/$top.odb
 write_def $build/final/$top.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 bondpad_70x70 sg13g2_Filler200
+    sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000} $build/final/$top.v
 
 # The seal ring is drawn over the whole die.
 set die [$block getDieArea]
 set handle [open $build/final/die_um w]
 puts $handle [expr {double([$die xMax] - [$die xMin]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 close $handle
-
-# TIMING ON EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$top.spef
-read_spef $build/final/$top.spef
-report_timing_summary $reports final
-report_clock_latency_summary $reports/latency.rpt
 

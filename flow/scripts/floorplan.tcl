@@ -139,7 +139,10 @@ foreach pair [list [list [sram {replay_bank0\M}] [sram {replay_bank1\M}]] \
 lassign $channels replay_low_channel replay_high_channel receive_channel
 
 # SRAM PLACEMENT
-# Replay banks stand in the south-west in two facing pairs, receive banks in the north-west in one.
+# Replay banks stand in the south-west in two facing pairs. Receive bank 1 stands back to back with replay
+# bank 3 and faces receive bank 0 at the north edge across the rest of the west column. A bank whose back
+# faced open rows drew cells behind it, and their nets to its channel crossed it on Metal4 (1,579 of 1,878
+# overflow across replay bank 3), so every back now faces another bank.
 # A bank with its pins up is mirrored about the x axis (MX), since the pins lie on the bottom edge at R0.
 #
 # The SRAM's signal pins are 0.26 um squares on Metal2 at its pin edge, and the router reaches one only
@@ -185,11 +188,9 @@ set y [place_sram [sram {replay_bank2\M}] $core_x0 $y MX 1]
 set y [expr {$y + $macro_height + $replay_high_channel}]
 set y [place_sram [sram {replay_bank3\M}] $core_x0 $y R0 1]
 set replay_top [expr {$y + $macro_height}]
+set receive_bottom [place_sram [sram {receive_bank1\M}] $core_x0 [expr {$replay_top + 2 * $halo}] MX 1]
 set y [place_sram [sram {receive_bank0\M}] $core_x0 [expr {$core_y1 - $macro_height}] R0 -1]
-set y [expr {$y - $receive_channel - $macro_height}]
-set y [place_sram [sram {receive_bank1\M}] $core_x0 $y MX -1]
-set receive_bottom $y
-stop_if {$receive_bottom - $replay_top < 2 * $halo} "the SRAM columns overlap: replay top $replay_top, receive bottom $receive_bottom"
+stop_if {$y - $receive_bottom - $macro_height < $receive_channel} "the receive channel is [expr {$y - $receive_bottom - $macro_height}] um, below its $receive_channel um"
 
 # Rows are cut under each SRAM and its halo, which leaves none between the backs of banks 1 and 2.
 cut_rows -halo_width_x $halo -halo_width_y $halo

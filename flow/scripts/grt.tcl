@@ -9,32 +9,7 @@ set ::clock_tree_built 1
 read_constraints func
 check_constraints func
 
-# FORWARDED CLOCK OUTPUTS
-# Data and forwarded clock leave through the same pad type, but the pad rises slower than it falls: at
-# the fast corner a falling data bit reached its pin 0.33 ns before the rising clock. Each transmit data
-# and frame pad therefore gets two delay cells at its input, from the 5.3 ns of setup slack that these
-# outputs have at the slow corner. This session loads every corner at once, which gives the forwarded
-# clocks the slow corner's latency at the fast one too, so repair here leaves the output hold checks out;
-# sign-off judges them one corner at a time.
-set transmit_pads [get_cells {u_pad_link_tx_data_* u_pad_link_tx_frame u_pad_host_tx_data_* u_pad_host_tx_frame}]
-foreach pad $transmit_pads {
-    set input [get_pins [get_full_name $pad]/c2p]
-    set box [[sta::sta_to_db_inst $pad] getBBox]
-    foreach stage {0 1} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $input -buffer_name [get_name $pad]_hold$stage \
-            -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    }
-}
-set_false_path -hold -to [get_ports {link_tx_data* link_tx_frame host_tx_data* host_tx_frame}]
-
-# SCAN ENABLE TREE
-# scan_en is held by case analysis in every mode, and repair passes a constant net by, which left its
-# 6,565 loads on one unbuffered net. It is released for one repair to get its buffer tree.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-set_max_transition 0.75 [current_design]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+source flow/scripts/transmit_hold.tcl
 
 # SRAM ANTENNA DIODES
 # The SRAM's abstract has no antenna values, so the router cannot see the gates behind its inputs nor
@@ -81,11 +56,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-# Most of the overflow lies in gcells of no capacity across replay bank 3, which nets between its
-# channel and the cells placed behind it cross, and extra iterations only spread it (1,883 after 10,
-# 2,399 after 50). The route is kept with it until the floorplan mends that, and the overflow in gcells
-# without capacity is reported apart from the overflow in gcells that have tracks.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 set overflow {pin 0 tracks 0}
 foreach {match capacity amount} [regexp -all -inline {capacity:(\d+) usage:\d+ overflow:(\d+)} [read [open $reports/congestion.rpt]]] {
     dict incr overflow [expr {$capacity == 0 ? "pin" : "tracks"}] $amount
@@ -97,7 +68,9 @@ close $handle
 puts [read [open $reports/overflow.rpt]]
 
 # REPAIR ON GLOBAL ROUTES
-# Each repair is followed by legalization and the rerouting of the nets that it moved.
+# Each repair is followed by legalization and the rerouting of the nets that it moved. The session loads
+# the slow corner only, so hold is repaired here for the SRAM inputs at that corner; the fast corner's hold
+# was repaired after the tree and is judged again on the routed database.
 estimate_parasitics -global_routing
 report_timing_summary $reports before_repair
 set_max_transition 0.75 [current_design]

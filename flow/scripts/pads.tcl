@@ -24,8 +24,7 @@ set side_order {
 # A signal pad is found from its port's net, a supply pad from its master. Supply pads take the side
 # that their instance name gives, else the free places in the order of their names.
 proc pad_of_port {name} {
-    # The database keeps a bus bit's brackets escaped.
-    set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+    set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} { error "no port $name" }
     foreach term [[$bterm getNet] getITerms] {
         if {[[$term getInst] getMaster] ne "NULL" && [[[$term getInst] getMaster] isPad]} { return [$term getInst] }

@@ -37,6 +37,9 @@ check_placement -verbose
 global_connect
 set missing [unconnected_supply_pins]
 stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+foreach net {VDD VSS} {
+    stop_if {![check_power_grid -net $net]} "cells on $net are not joined to the grid"
+}
 
 # TIMING
 # Clocks stay ideal until the clock tree is built. The worst slack and total negative slack cover all

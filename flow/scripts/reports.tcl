@@ -6,7 +6,7 @@ proc report_timing_summary {reports tag} {
     tee -quiet -append -file $summary { report_tns -max -digits 3 }
     tee -quiet -append -file $summary { report_worst_slack -min -digits 3 }
     tee -quiet -append -file $summary { report_tns -min -digits 3 }
-    foreach corner {slow fast} {
+    foreach corner [lsearch -all -inline -not $::corners typ] {
         foreach {kind name} {max setup min hold} {
             set endpoints $reports/${name}_endpoints_${tag}_$corner.rpt
             report_checks -scenes $corner -path_delay $kind -group_path_count 20 -endpoint_path_count 1 \

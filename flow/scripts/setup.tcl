@@ -19,13 +19,17 @@ if {[info exists start_database]} {
 # The SRAM has no -40 C view, so its -55 C view stands in at the fast corner.
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, meant as 64 fF, which stops the resizer.
 # The flow reads a copy with 0.064 pF, the last load of the pin's tables.
-define_corners slow typ fast
+# A session that repairs timing loads one corner (CORNERS): with several loaded, a divided clock gets the
+# slow corner's latency up to its divider at the fast one too, and hold repair chases misses that do not exist.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow typ fast"}]
+define_corners {*}$corners
 file mkdir $build/views
 foreach {corner cells pads memory} {
     slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
     typ typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
     fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
+    if {$corner ni $corners} continue
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
     read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
     set sram RM_IHPSG13_1P_256x64_c2_bm_bist_$memory.lib

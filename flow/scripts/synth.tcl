@@ -40,7 +40,8 @@ set handle [open $abc_script w]
 puts $handle "strash\ndch\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
 close $handle
 abc -liberty $slow_lib {*}$dont_use -D 7500 -script $abc_script
-splitnets -ports
+# Ports stay buses, so that the netlist has the RTL's ports.
+splitnets
 opt_clean -purge
 hilomap -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X

@@ -1,0 +1,35 @@
+set start_database $::env(REPAIR_IN)
+source flow/scripts/setup.tcl
+source flow/scripts/reports.tcl
+set reports $build/$::env(REPAIR_STAGE)
+set mode $::env(MODE)
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set ::clock_tree_built 1
+read_constraints $mode
+check_constraints $mode
+if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
+
+# REPAIR
+# One mode at one corner. In scan, the reset bypass takes rst_n straight to every register within the
+# 7.5 ns bound, a path that the functional mode does not time, and hold buffers for the shift paths go at
+# the scan inputs.
+estimate_parasitics -placement
+set_max_transition 0.75 [current_design]
+foreach step $::env(REPAIR_STEPS) {
+    switch $step {
+        design { repair_design }
+        setup { repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+        hold { repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20 }
+        default { stop_if 1 "unknown repair step $step" }
+    }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+set missing [unconnected_supply_pins]
+stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+
+estimate_parasitics -placement
+report_timing_summary $reports ${mode}_$corners
+write_db $::env(REPAIR_OUT)

@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "p2c", "GCLK", "A_DOUT"}
+PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w*$")
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            self.text = handle.read()
+        self.instances = {}
+        self.drivers = {}
+        self.loads = {}
+        for match in re.finditer(r"[^;]*;", self.text):
+            parsed = STATEMENT.match(match.group(0)[:-1])
+            if not parsed or parsed.group(1) in ("module", "input", "output", "wire", "inout"):
+                continue
+            master, name, body = parsed.group(1), parsed.group(2).strip(), parsed.group(3)
+            pins = {pin: (net or "").strip() for pin, net in CONNECTION.findall(body)}
+            self.instances[name] = (master, pins, match.start(), match.end())
+            for pin, net in pins.items():
+                if not net:
+                    continue
+                if pin in OUTPUT_PINS:
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def of_master(self, pattern):
+        return [name for name, (master, *_) in self.instances.items() if re.match(pattern, master)]
+
+    def reconnect(self, name, pin, net):
+        master, pins, start, end = self.instances[name]
+        statement = self.text[start:end]
+        old = re.compile(r"\." + pin + r"\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+        statement, count = old.subn(lambda _: f".{pin}({net})", statement)
+        if count != 1:
+            sys.exit(f"pin {pin} of {name} found {count} times")
+        self.text = self.text[:start] + statement + self.text[end:]
+        # The text offsets of every later instance have moved, so no second edit may use them.
+        self.instances = {}
+
+    def write(self, path):
+        with open(path, "w") as handle:
+            handle.write(self.text)
+
+
+def read_report(path):
+    chains = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("chain"):
+        sys.exit(f"ERROR {path}: no chain report header")
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) < 5 or not all(field.isdigit() for field in (fields[0], fields[3], fields[4])):
+            sys.exit(f"ERROR {path}: cannot read line: {line}")
+        chains.append((int(fields[0]), int(fields[3]), int(fields[4])))
+    if [chain for chain, _, _ in chains] != list(range(16)):
+        sys.exit(f"ERROR {path}: expected chains 0 to 15, found {[chain for chain, _, _ in chains]}")
+    return chains
+
+
+# COMMANDS
+
+def chains(arguments):
+    report = read_report(arguments.report)
+    netlist = Netlist(arguments.netlist)
+    errors = 0
+
+    # Every scan flop belongs to a chain
+    flops = len(netlist.of_master(r"sg13g2_sdf"))
+    total = sum(length for _, length, _ in report)
+    print(f"NOTE {flops} scan flops in the netlist, {total} in the chains of the report", file=sys.stderr)
+    if flops != total:
+        print(f"ERROR the netlist has {flops} scan flops but the chains hold {total}", file=sys.stderr)
+        errors += 1
+    others = netlist.of_master(r"sg13g2_(df|dl[hl]|sdfb|lgcp|slgcp)")
+    others = [name for name in others if not name.startswith("scan_lockup_")]
+    if others:
+        print(f"ERROR {len(others)} registers outside the scan chains, e.g. {others[:3]}", file=sys.stderr)
+        errors += 1
+
+    # Lockup latches by chain
+    latches = netlist.of_master(r"sg13g2_dllrq_1$")
+    for chain, length, lockups in report:
+        found = len([name for name in latches if re.match(rf"scan_lockup_{chain}_\d+$", name)])
+        if found != lockups:
+            print(f"ERROR chain {chain}: the report gives {lockups} lockup latches, the netlist has {found}",
+                  file=sys.stderr)
+            errors += 1
+    print(f"NOTE {len(latches)} lockup latches in the netlist, {sum(count for _, _, count in report)} in the report",
+          file=sys.stderr)
+
+    print(" ".join(f"+length{chain}={length}" for chain, length, _ in report))
+    sys.exit(1 if errors else 0)
+
+
+def remove_scan_flop(arguments):
+    netlist = Netlist(arguments.netlist)
+
+    # A flop in mid-chain: its scan input comes from another flop and its output feeds one scan input.
+    for name in sorted(netlist.of_master(r"sg13g2_sdf")):
+        master, pins, *_ = netlist.instances[name]
+        source = netlist.drivers.get(pins.get("SCD"))
+        if not source or not netlist.instances[source[0]][0].startswith("sg13g2_sdf"):
+            continue
+        followers = [load for load in netlist.loads.get(pins.get("Q"), []) if load[1] == "SCD"]
+        if len(followers) != 1:
+            continue
+        follower = followers[0][0]
+        netlist.reconnect(follower, "SCD", pins["SCD"] + (" " if pins["SCD"].startswith("\\") else ""))
+        netlist.write(arguments.output)
+        print(f"NOTE {name} left out of its chain: {follower} now shifts from {source[0]}", file=sys.stderr)
+        return
+    sys.exit("no scan flop found that can be left out of its chain")
+
+
+def remove_reset(arguments):
+    netlist = Netlist(arguments.netlist)
+
+    # Walk back from the output pad through buffers and delay cells to the register.
+    pads = [name for name, (master, pins, *_) in netlist.instances.items()
+            if master.startswith("sg13g2_IOPadOut") and pins.get("pad") == arguments.port]
+    if len(pads) != 1:
+        sys.exit(f"no single output pad drives {arguments.port}")
+    net = netlist.instances[pads[0]][1]["c2p"]
+    for _ in range(32):
+        driver = netlist.drivers.get(net)
+        if not driver:
+            sys.exit(f"net {net} has no driver")
+        master, pins, *_ = netlist.instances[driver[0]]
+        if PASS_THROUGH.match(master):
+            net = pins["A"]
+            continue
+        if "RESET_B" not in pins:
+            sys.exit(f"{arguments.port} is driven by {driver[0]} ({master}), not a register with a reset")
+        netlist.reconnect(driver[0], "RESET_B", "1'b1")
+        netlist.write(arguments.output)
+        print(f"NOTE {driver[0]} ({master}) behind {arguments.port} has lost its reset", file=sys.stderr)
+        return
+    sys.exit(f"no register found behind {arguments.port}")
+
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+command = commands.add_parser("chains", help="check the netlist against the chain report, print the lengths")
+command.add_argument("netlist")
+command.add_argument("report")
+command.set_defaults(run=chains)
+command = commands.add_parser("remove-scan-flop", help="write a copy with one flop left out of its chain")
+command.add_argument("netlist")
+command.add_argument("output")
+command.set_defaults(run=remove_scan_flop)
+command = commands.add_parser("remove-reset", help="write a copy whose register behind a port has no reset")
+command.add_argument("netlist")
+command.add_argument("port")
+command.add_argument("output")
+command.set_defaults(run=remove_reset)
+arguments = parser.parse_args()
+arguments.run(arguments)
