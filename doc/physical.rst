@@ -128,6 +128,16 @@ amount on the 5 nm grid, up from the south edge or down from the north edge,
 that puts a track at least 0.06 um inside its pin row. The banks move by 0.14
 to 0.62 um.
 
+The registers wired straight to a bank's pins (its read registers, write data,
+address and enables, 128 for a replay bank and 137 for a receive bank) get a
+fence of their own along the bank's pin edge, just beyond the 10 um halo,
+sized for 35% density (30.2 um and 34.0 um deep). Registers wired to more
+than one bank, such as the BIST port's, stay free. In the first routed pass
+the placer had put replay bank 3's read registers behind receive bank 1,
+300 um from the pins across two macros, and their nets went round the
+column's east end. A density of 50% gave fences of 22.7 um, in which global
+placement diverged (``GPL-0307``).
+
 Voted lanes
 -----------
 
@@ -287,24 +297,31 @@ eight at most, and the trunk is buffered every 200 um (the register tree is 9
 to 10 buffers deep). The tree builder gives the SRAMs a short tree of their
 own, which clocked them about a nanosecond ahead of the registers. Each SRAM
 clock pin therefore gets ``sg13g2_dlygate4sd1_1`` cells until it lies within
-0.25 ns of the registers' mean arrival at the slow corner, where the port
-budgets count from (``build/orizaba/cts/sram_clocks.rpt``).
+0.6 ns ahead of the registers' mean arrival at the slow corner, where the port
+budgets count from (``build/orizaba/cts/sram_clocks.rpt``). The SRAMs are left
+ahead because a read takes 5.6 ns from ``A_CLK`` at the slow corner. In the
+first routed pass the pins had been brought within 0.25 ns on placement
+parasitics, and replay bank 3's ``A_CLK`` arrived 0.92 ns after its read
+registers' clock once routed.
 
 The constraints are then read again with ``clock_tree_built`` set, which
-propagates every clock, and setup and hold are repaired at the slow, typical
-and fast corners together, followed by detailed placement. A second session
-reads the scan mode, repairs its reset bypass (``rst_n`` to every register
-within 7.5 ns) and the hold of the shift paths.
+propagates every clock. Repair runs one mode at one corner per session, since
+with several corners loaded a divided clock gets the slow corner's latency up
+to its divider at the fast corner too, and hold repair then chases misses that
+sign-off, one corner at a time, does not see. The order is the functional
+mode at the slow corner (slew, setup and the SRAM inputs' hold), then its hold
+at the fast corner, the scan mode at slow (slew, setup of the reset bypass,
+hold of the shift paths) and fast, the BIST mode at slow and fast, and last
+the functional mode's setup at slow again. In the first pass every mode met
+setup and hold after these sessions on placement parasitics (worst +0.027 ns,
+hold of the scan mode at the slow corner).
 
-One tool trap shapes the repair. With all corners loaded in one session, a
-generated clock gets the slow corner's latency at the fast one too, so the
-forwarded-clock outputs show hold misses of 5 ns that are not real. Timed with
-the fast corner alone, as sign-off does, a falling data bit still left its pin
-0.33 ns before the rising forwarded clock, because the 16 mA pad rises slower
-than it falls. Each transmit data and frame pad gets two
-``sg13g2_dlygate4sd3_1`` cells at its input, from the 5.3 ns of setup slack
-that these outputs have at the slow corner, and the flow's repair leaves the
-output hold checks to sign-off.
+A falling data bit left its pin 0.33 ns before the rising forwarded clock at
+the fast corner, because the 16 mA pad rises slower than it falls. Each
+transmit data and frame pad gets two ``sg13g2_dlygate4sd3_1`` cells at its
+input, from the 5.3 ns of setup slack that these outputs have at the slow
+corner, and the flow's repair leaves the output hold checks to sign-off,
+since ``repair_timing`` can stop where a forwarded clock is the data.
 
 Routing
 -------
@@ -319,12 +336,17 @@ slows detailed routing most. Before it, the stage
   every gate that an SRAM output drives, since the SRAM's abstract carries no
   antenna values.
 
-After global routing, timing is repaired on the global routes' parasitics, the
-moved nets are routed again, and antennas are repaired with diodes. Fill cells
-(``sg13g2_fill_1`` to ``_8``, no decap cells, which can break M1.b) are placed
-before detailed routing on Metal1 to Metal5. The ECO stage reads the routed
-database, applies the edits listed in ``eco.tcl`` (none yet) and writes the
-final database, its DEF and the timing on extracted parasitics.
+After global routing, timing is repaired at the slow corner on the global
+routes' parasitics, the moved nets are routed again, and antennas are repaired
+with diodes. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
+can break M1.b) are placed before detailed routing on Metal1 to Metal5.
+
+The final stage can run ECO rounds on the routed database (``eco_repair.tcl``,
+one mode at one corner each on extracted parasitics), which route again the
+nets of every cell that the round added, resized or moved, then writes the
+final database, its DEF and netlist, and times it one corner per session. The
+list of rounds is empty for now: the first round's detailed route stopped on
+non-orthogonal Metal2 wires at the SRAM pins (``DRT-1010``).
 
 GDS
 ---
@@ -332,8 +354,24 @@ GDS
 ``gds.py`` streams the final DEF with the platform's layer map (pin shapes on
 each metal's pin datatype), replaces every abstract with the kit's layout and
 keeps only the design's own cell tree. The kit's ``sealring.py`` then adds the
-seal ring over the whole die and ``filler.py -rd no_activ`` the metal and
-top-metal fill, both in the top cell.
+seal ring over the whole die, and ``fill.py`` our own density fill in the top
+cell. The kit's ``filler.py`` left Activ at 26% and GatPoly at 4.7% with its
+Activ step switched off, and that step did not end in 27 minutes on this die.
+
+``fill.py`` keeps every blockage of the final DEF empty (the notch above all)
+and stays 5 um inside the seal ring. Activ fill squares of 4.6 x 4.8 um, each
+with a GatPoly bar, keep 1.1 um from every cell with front-end layers and
+11.2 um from the pad openings. Metal1 to Metal5 are filled to 45% in each
+100 um bin on a 5 um pitch, with nothing under the bond pads or on the layers
+that an SRAM draws itself. TopMetal1 and TopMetal2 get 5 x 10 um plates. The
+whole fill takes about eight minutes at eight threads.
+
+A density window that holds part of the notch needs more Activ in its rest
+than the rows give (about 35%). On a streamed test layout the window from
+(1200, 1200) to (2000, 2000) um reached 20.4% of the 25% that the deck asks.
+The floorplan therefore leaves a band of 90.7 um without rows along both inner
+edges of the notch, where the fill can go. The first routed pass was made
+before that band.
 
 Status of the flow
 ------------------

@@ -280,3 +280,83 @@ host serializer word index bit inverted         the bit is wrong only on cycles 
 ``scrub_pass_done`` not reset                   its input is 0 throughout ``rst_n``
 CRC recheck enabled between flits               the CRC restarts at each flit's first word
 =============================================== =============================================
+
+Netlist simulations
+-------------------
+
+Three Icarus benches in ``tests/netlist/`` run on the final netlist, which the
+flow writes from the routed database without fill and bond pads
+(``tests/netlist/run.sh scan|bist|reset|all``). The kit's flop and latch
+models get a 0.1 ns output delay in a copy made at run time, since without it
+bits are lost behind the clock tree. The script fails when Icarus 12 is found
+in place of 13, whose models leave the cells' delayed nets undriven.
+
+* ``scan`` holds the scan mode, shifts a different pseudo-random stream into
+  each of the 16 chains for 1,000 cycles of 50 ns, and measures each chain's
+  length twice: by the delay after which its output repeats its input, and by
+  the cycle where the output first becomes known. Both must equal the scan
+  stage's chain report, and the netlist must hold as many scan flops and
+  lockup latches as the report lists.
+* ``bist`` runs the March C- test in ``bist`` mode until ``bist_done``, with
+  ``alarm`` low. It counts five reads and five writes on every row of all six
+  SRAMs at their BIST pins, checks that the transmit frames stay low, that the
+  result holds for 200 cycles and that ``bist_done`` falls with ``rst_n``.
+* ``reset`` starts every register unknown, runs all three input clocks in the
+  functional mode and checks that ``alarm``, ``bist_done``, ``link_tx_clk``,
+  ``link_tx_frame``, ``host_tx_clk`` and ``host_tx_frame`` are known from
+  0.2 ns after ``rst_n`` falls and stay known for 2,000 cycles after it rises.
+  The data pins are reported and not judged: ``link_tx_data`` is unknown in
+  the CRC and check beats of each handshake, because the encoder's ``crc`` and
+  ``remainder`` registers have no reset and the gates pass their unknown start
+  value on, although ``in_first`` selects the initial value. Enumerating the
+  83-gate cone of ``crc[3]`` over 200 values of the unknown bits always gave
+  the same result, which shows the artefact for that bit only.
+
+``tests/netlist/run.sh --negative`` plants one fault for each bench, and each
+must fail for that fault alone:
+
+========= ================================================= ==========================================
+bench     bad input                                         what the bench saw
+========= ================================================= ==========================================
+scan      flop ``bist_done_core`` left out of its chain      chain 9 delivered after 414 cycles, not 415
+bist      bit 17 of row 37 of replay bank 2 stuck at 1       ``alarm`` high from cycle 339
+reset     the register behind ``link_tx_frame`` unreset      ``link_tx_frame`` unknown 2 ns after reset
+========= ================================================= ==========================================
+
+These benches have no timing. They show that every chain is stitched in order
+with its lockup latches passing data in the right cycle, not that the latches
+cover the clock skew, and scan capture is not simulated.
+
+Own sign-off checks
+-------------------
+
+``make own-checks`` runs our own checks on the final database after the
+sign-off command, one result line each in ``build/checks/summary.txt``, and
+``make own-checks-negative`` runs each on a bad input, where it must fail for
+the planted reason.
+
+================= ============================================ ==========================================
+check             what passes                                  bad input
+================= ============================================ ==========================================
+electromigration  every segment and via at 1.25 times the      one segment at 1 A, and an unreadable row
+                  drop analysis's current stays under 70% of
+                  the limit at 125 C
+utilization       synthesized cell and SRAM area over the L    a floorplan report with a fifth more cell
+                  is 52% within one point                      area
+lane_spacing      the closest copies of a voted register in    a ``u_lane1`` register moved onto its
+                  two lanes are 20 um apart or more            ``u_lane0`` copy
+decoder_latency   the decoder bench's latency at width 32 is   a decoder with eight more output stages
+                  30 cycles at most
+netlist_scan,     the three netlist benches above              their ``--negative`` cases
+netlist_bist,
+netlist_reset
+================= ============================================ ==========================================
+
+The technology LEF's current limits (``DCCURRENTDENSITY``) hold for 11 years
+at 105 C (SG13G2 Process Specification, section 2.15, Maximum Current
+Densities), and the kit gives none at 125 C. The electromigration check
+derates them by Black's equation with a current exponent of 2 and an
+activation energy of 0.9 eV, the upper end for aluminium-copper lines, which
+gives half the 105 C figure. The currents are the drop analysis's at the
+typical corner. Segment widths come from the database, since the current file
+gives only the two ends of each segment.

@@ -33,9 +33,10 @@ CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/sc
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl
-FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco.tcl flow/scripts/final_timing.tcl \
+FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
+	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
 	$(CONSTRAINTS)
-GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py
+GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
 
 .PHONY: synth floorplan place scan cts grt route final gds flow-clean FORCE
 .DELETE_ON_ERROR:
@@ -119,8 +120,9 @@ $(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
 	cat $(FLOW_BUILD)/scan/scan_chains.rpt
 
 # The tree is built and repaired at the slow corner, then each mode is repaired one corner a session,
-# and the functional mode's setup is repaired last.
-CTS_REPAIRS := func:fast:hold scan:slow:design+setup+hold scan:fast:hold bist:slow:setup+hold bist:fast:hold func:slow:setup
+# and the functional mode's setup is repaired last. The BIST mode repairs slew too: its port nets to the
+# six SRAMs are constant in the functional mode, where repair passes them by (2.9 ns of slew at A_BIST_WEN).
+CTS_REPAIRS := func:fast:hold scan:slow:design+setup+hold scan:fast:hold bist:slow:design+setup+hold bist:fast:hold func:slow:setup
 
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	$(call run_stage,cts/cts.log,CORNERS=slow $(OPENROAD) flow/scripts/cts.tcl)
@@ -143,24 +145,38 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,route/route.log,$(OPENROAD) flow/scripts/route.tcl)
 	tail -5 $(FLOW_BUILD)/route/antenna.rpt
 
+# ECO rounds on the routed database, one mode at one corner each, on extracted parasitics (for example
+# func:slow:design+setup func:fast:hold). Each round routes again the nets of the cells it touched. The
+# list is empty: the first round's detailed route stopped on non-orthogonal Metal2 wires at the SRAM pins
+# (DRT-1010), and the routed database goes to sign-off unchanged until that is mended.
+ECO_ROUNDS ?=
+
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
-	$(call run_stage,final/eco.log,$(OPENROAD) flow/scripts/eco.tcl)
+	previous=$(ROUTE_DB); \
+	for round in $(ECO_ROUNDS); do \
+		IFS=: read -r mode corner steps <<< "$$round"; \
+		next=$(FLOW_BUILD)/final/eco_$${mode}_$$corner.odb; \
+		$(call run_stage,final/eco_$${mode}_$$corner.log,ECO_IN=$$previous ECO_OUT=$$next MODE=$$mode CORNERS=$$corner \
+			ECO_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/eco_repair.tcl); \
+		previous=$$next; \
+	done; \
+	$(call run_stage,final/final.log,FINAL_IN=$$previous CORNERS=slow $(OPENROAD) flow/scripts/final.tcl)
 	for corner in slow fast; do \
 		$(call run_stage,final/timing_$$corner.log,CORNERS=$$corner $(OPENROAD) flow/scripts/final_timing.tcl); \
 	done
 	cat $(FLOW_BUILD)/final/timing_final_slow.rpt $(FLOW_BUILD)/final/timing_final_fast.rpt
 
 # GDS
-# The layout is streamed from the DEF, then the kit's seal ring and its metal and top-metal fill are
-# added in the top cell.
+# The layout is streamed from the DEF, then the kit's seal ring and our own density fill are added in the
+# top cell.
 $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 	$(call run_stage,gds/stream.log,$(KLAYOUT) -rd def_file=$(FLOW_BUILD)/final/$(FLOW_TOP).def \
 		-rd gds_file=$(FLOW_BUILD)/gds/streamed.gds -r flow/scripts/gds.py)
 	$(call run_stage,gds/sealring.log,$(KLAYOUT) -rd input=$(FLOW_BUILD)/gds/streamed.gds \
 		-rd output=$(FLOW_BUILD)/gds/sealed.gds -rd width=$$(cat $(FLOW_BUILD)/final/die_um) \
 		-rd height=$$(cat $(FLOW_BUILD)/final/die_um) -r $(KIT_SCRIPTS)/sealring.py)
-	$(call run_stage,gds/fill.log,$(KLAYOUT) -rd output_file=$@ -rd no_activ -r $(KIT_SCRIPTS)/filler.py \
-		$(FLOW_BUILD)/gds/sealed.gds)
+	$(call run_stage,gds/fill.log,$(KLAYOUT) -rd input=$(FLOW_BUILD)/gds/sealed.gds -rd output=$@ \
+		-rd def_file=$(FLOW_BUILD)/final/$(FLOW_TOP).def -rd threads=$(NUM_THREADS) -r flow/scripts/fill.py)
 
 flow-clean:
 	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan place scan cts grt route final gds)

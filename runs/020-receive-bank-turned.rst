@@ -38,3 +38,7 @@ yet. The power grid script now draws that rail on to the east edge of the
 core, and the placement stage runs ``check_power_grid`` on both nets with the
 cells placed. The run was stopped at scan stitching and started again from the
 floorplan.
+
+The fill band at the notch (see the record of the pin-register fences) later
+took the rows away from the notch's edges, and with them the need for that
+rail; the power grid script no longer draws it.

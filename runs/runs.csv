@@ -9,3 +9,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 013,2026-12-20,311e71c + flow changes (uncommitted),global route,-0.606,-2.4,-1.013,1883,n/a,1438456,10 iterations with -allow_congestion (1673 in gcells without capacity; 210 with tracks); WNS -5.288 before repair; hold is the transmit-register artefact; antenna repair did not end in 20 min and was stopped
 014,2026-12-20,311e71c + flow changes (uncommitted),detailed route (probe),n/a,n/a,n/a,1883,1528,n/a,route.tcl on a global route without repair; 471 SRAM pins off the track grid (DRT-0418); stopped after 6 iterations; floorplan now aligns the banks; overflow unchanged at 1878 (replay bank 3 crossing)
 015,2026-12-20,311e71c + flow changes (uncommitted),scan (aligned SRAMs),-0.665,-1.258,-0.674,n/a,n/a,n/a,floorplan moves the banks 0.14-0.62 um so every SRAM pin has a track; placement and scan reran; floorplan check passed with 16 chains; later stages not rerun
+020,2026-12-20,16f242e (placement probe),global placement,-0.069,-0.464,-0.681,n/a,n/a,1371439,receive bank 1 back to back with replay bank 3; stopped at scan stitching when a drop probe found the top row of the east part without a rail (PSM-0069)
+021,2026-12-21,16f242e + final stage by hand,GDS,-3.274,-175.6,-0.979,87,0,1461513,first pass to GDS; overflow 87 at the upper replay channel's mouth; router 0 violations after 13 iterations; timing on extracted parasitics one corner a session (fast hold -0.849); sign-off figures in runs/signoff.csv

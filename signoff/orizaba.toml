@@ -52,3 +52,24 @@ reason = "scan chains are stitched on the placed database, and the functional mo
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the chip reset pin is asynchronous and enters each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clocks.host_capture_running", "u_core.u_clocks.host_core_release", "u_core.u_clocks.link_capture_running", "u_core.u_clocks.link_core_release"]
+reason = "the reset releases between the core and the receive domains, each through a reset synchronizer of the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.u_beat_fifo.read_gray", "u_core.u_link_rx.u_beat_fifo.read_binary[3]", "u_core.u_link_rx.u_beat_fifo.u_write_pointer_sync.d", "u_core.u_host.u_capture.u_beat_fifo.read_gray", "u_core.u_host.u_capture.u_beat_fifo.read_binary[4]", "u_core.u_host.u_capture.u_beat_fifo.u_write_pointer_sync.d"]
+reason = "Gray-coded pointers of the two receive FIFOs, each bit into a two-stage synchronizer; synthesis merged each pointer's top Gray bit with the equal binary bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_rx.u_beat_fifo.memory", "u_core.u_host.u_capture.u_beat_fifo.memory"]
+reason = "receive FIFO words, read only at entries that the synchronized write pointer shows written"

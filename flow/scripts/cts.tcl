@@ -32,7 +32,9 @@ estimate_parasitics -placement
 # SRAM CLOCKS
 # The tree builder gives the SRAMs a short tree of their own, well ahead of the registers. Each SRAM
 # clock pin (A_CLK and A_BIST_CLK, on leaves of their own) gets the shortest delay cells until it is
-# within 0.25 ns of the registers' mean arrival at the slow corner, where the port budgets count from.
+# within 0.6 ns ahead of the registers' mean arrival at the slow corner, where the port budgets count
+# from. It is left ahead because the read takes 5.6 ns at the slow corner, and because the routed SRAM
+# clock nets came out 0.9 ns later than placement estimated when the pins were brought within 0.25 ns.
 set core_pins [lsearch -all -inline -glob [lmap pin [all_registers -clock core_clk -edge_triggered -clock_pins] {get_full_name $pin}] */CLK]
 set mean [expr {[tcl::mathop::+ {*}[lmap pin $core_pins {get_property [get_pins $pin] arrival_max_rise}]] / [llength $core_pins]}]
 set handle [open $reports/sram_clocks.rpt w]
@@ -42,7 +44,7 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
         set clock [get_pins [get_full_name $sram]/$name]
         set before [get_property $clock arrival_max_rise]
         set added 0
-        while {$mean - [get_property $clock arrival_max_rise] > 0.25 && $added < 16} {
+        while {$mean - [get_property $clock arrival_max_rise] > 0.6 && $added < 16} {
             set box [[sta::sta_to_db_inst $sram] getBBox]
             insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $clock \
                 -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \

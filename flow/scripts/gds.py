@@ -3,6 +3,12 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed and the status given.
+def fail(message):
+    print(message, flush=True)
+    sys.exit(1)
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 top = "orizaba_chip"
@@ -30,7 +36,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"no cell {top} in {def_file}")
+    fail(f"no cell {top} in {def_file}")
 
 # CELL LAYOUTS
 # The abstracts from LEF are emptied and the kit's layouts read in their place.
@@ -59,7 +65,7 @@ for name in abstracts:
         print(f"ERROR: cell {name} has no layout")
         errors += 1
 if errors:
-    sys.exit(f"{errors} errors while streaming {def_file}")
+    fail(f"{errors} errors while streaming {def_file}")
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -17,17 +17,20 @@ source flow/scripts/transmit_hold.tcl
 # SRAM output drives gets one beside it.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode {net x y} {
+# A diode joins the fence of the registers beside it, since no other cell may stand in a fence.
+proc add_diode {net x y group} {
     global block diode diodes
     set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
     [$inst findITerm A] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $inst }
     incr diodes
 }
 
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
+    set fence [$block findGroup pins_[regsub -all {\W+} [$sram getName] _]]
     foreach term [$sram getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -35,12 +38,12 @@ foreach sram [$block getInsts] {
         if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         if {[$term isInputSignal]} {
             set box [$term getBBox]
-            add_diode $net [$box xMin] [$box yMin]
+            add_diode $net [$box xMin] [$box yMin] $fence
         } elseif {[$term isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {$load eq $term || ![$load isInputSignal]} continue
                 set box [[$load getInst] getBBox]
-                add_diode $net [$box xMin] [$box yMin]
+                add_diode $net [$box xMin] [$box yMin] [[$load getInst] getGroup]
             }
         }
     }

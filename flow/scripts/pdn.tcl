@@ -139,28 +139,6 @@ foreach name {VDD VSS} {
     }
 }
 
-# RAIL UNDER THE NOTCH
-# pdngen stops the followpin on the notch's south edge at the notch's corner, which left the top row of the
-# east part without a rail to the grid (PSM-0069 on its cells). That rail is drawn on to the core's east
-# edge, where it joins the rows' rail in the west part; like every row edge it straddles the L's boundary.
-set rail_y [um $notch_y]
-set extended 0
-foreach name {VDD VSS} {
-    set reach 0
-    set rail ""
-    foreach swire [[$block findNet $name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getWireShapeType] ne "FOLLOWPIN"} continue
-            set reach [expr {max($reach, [$box xMax])}]
-            if {([$box yMin] + [$box yMax]) / 2 == $rail_y && [$box xMax] <= $notch_x_dbu} { set rail $box }
-        }
-    }
-    if {$rail eq ""} continue
-    odb::dbSBox_create [$rail getSWire] [$rail getTechLayer] [$rail xMax] [$rail yMin] $reach [$rail yMax] FOLLOWPIN
-    incr extended
-}
-stop_if {$extended != 1} "$extended rails on the notch's south edge, expected one"
-
 # PAD STRAPS
 # Each core supply pad reaches the ring of its net by one 10 um strap. The strap starts on the pad's own rail
 # (VDD on TopMetal2 from 141.5 um, VSS on TopMetal1 from 160 um, both measured from the pad's outer edge)
