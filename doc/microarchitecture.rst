@@ -309,7 +309,10 @@ r1 w0; down r0) over the 256 rows of all six macros in parallel, with one set
 of BIST port signals to all six (``bist_enable``, ``bist_access``,
 ``bist_write``, ``bist_address``, ``bist_data``) and their six pin registers
 back (``bist_data_out[383:0]``, replay banks 0 to 3 then receive banks 0 and
-1). It compares each read two cycles after it is issued. It runs when
+1). It compares each read two cycles after it is issued, one bank at a time
+into a mismatch register of its own, and ORs the six mismatch registers into
+``bist_fail`` a cycle later, since one compare over all six banks spans the
+SRAM column (3.96 ns over at the slow corner after routing). It runs when
 ``bist_mode`` is high and its reset is released, and drives ``bist_done`` and
 ``bist_fail``.
 

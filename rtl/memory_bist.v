@@ -100,29 +100,44 @@ module memory_bist (
     assign bist_data = {64{data_bit}};
 
     // COMPARE
-    // Read data reaches the pin registers two cycles after the issue cycle.
-    reg read_stage1;
-    reg read_stage2;
-    reg expect_stage1;
-    reg expect_stage2;
+    // Read data reaches the pin registers two cycles after the issue cycle. Each bank's compare is
+    // registered next to its bank and the six results are joined one cycle later, because a single
+    // compare over all six banks spans the SRAM column.
+    reg       read_stage1;
+    reg       read_stage2;
+    reg       read_stage3;
+    reg       expect_stage1;
+    reg       expect_stage2;
+    reg [5:0] bank_mismatch;
 
-    wire mismatch = read_stage2 & (bist_data_out != {384{expect_stage2}});
+    wire [5:0] bank_differs;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 6; bank = bank + 1) begin : g_bank
+            assign bank_differs[bank] = bist_data_out[bank * 64 +: 64] != {64{expect_stage2}};
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_stage1   <= 1'b0;
             read_stage2   <= 1'b0;
+            read_stage3   <= 1'b0;
             expect_stage1 <= 1'b0;
             expect_stage2 <= 1'b0;
+            bank_mismatch <= 6'd0;
             bist_done     <= 1'b0;
             bist_fail     <= 1'b0;
         end else begin
             read_stage1   <= issue_read;
             read_stage2   <= read_stage1;
+            read_stage3   <= read_stage2;
             expect_stage1 <= issue_expect;
             expect_stage2 <= expect_stage1;
-            bist_fail     <= bist_fail | mismatch;
-            bist_done     <= bist_done | (started & ~running & ~issue_read & ~read_stage1 & ~read_stage2);
+            bank_mismatch <= read_stage2 ? bank_differs : 6'd0;
+            bist_fail     <= bist_fail | (|bank_mismatch);
+            bist_done     <= bist_done | (started & ~running & ~issue_read & ~read_stage1 & ~read_stage2 & ~read_stage3);
         end
     end
 
