@@ -22,6 +22,11 @@ holds the stitched design to the targets below.
 Core and die size
 -----------------
 
+The RTL is frozen at commit 1083e6d, and the core below is set from its
+synthesized cell area: 37,134 logic cells and 746,816 um2 with scan flops,
+which with the SRAMs at 52% give an L of 2,514,167 um2 in a 1681.0 x 1682.1 um
+box and a 2421 um die (the floorplan of run 022).
+
 The core is sized from the synthesized cell area at 52% utilization over the
 L, where the utilization is the cell and SRAM area over the area of the L. The
 L is a box of W x H with a W/3 x H/3 corner removed, so its area is 8/9 of the

@@ -24,7 +24,17 @@ banks. The fixes are in the RTL and the flow; their second pass reached global
 routing (run 022) with a new overflow across the upper replay pair and was
 stopped. Every miss stands in `signoff/pending` with its figure and cause.
 
-RTL freeze: see the section below.
+## RTL freeze
+
+The RTL is frozen at commit 1083e6d, the last change that the first pass
+called for (the BIST compare registered by bank). From here on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. At freeze the synthesized netlist has 37,134 logic cells and
+746,816 um2 of cells with their scan flops; with the six SRAMs
+(559,083 um2) and 52% over the L this gives an L of 2,514,167 um2 in a
+1681.0 x 1682.1 um box and a 2421 x 2421 um die, which the core sets
+(run 022's floorplan). The routed figures below are those of run 021, built
+from the RTL before the freeze (37,183 logic cells, 746,787 um2).
 
 ## Targets and results
 
