@@ -347,6 +347,9 @@ lane_spacing      the closest copies of a voted register in    a ``u_lane1`` reg
                   two lanes are 20 um apart or more            ``u_lane0`` copy
 decoder_latency   the decoder bench's latency at width 32 is   a decoder with eight more output stages
                   30 cycles at most
+routing_layers    no signal wire or via of the routed DEF      the DEF with one segment moved up to
+                  lies above Metal5 (port pins on the bond     TopMetal1
+                  pads left out)
 netlist_scan,     the three netlist benches above              their ``--negative`` cases
 netlist_bist,
 netlist_reset
@@ -358,5 +361,9 @@ Densities), and the kit gives none at 125 C. The electromigration check
 derates them by Black's equation with a current exponent of 2 and an
 activation energy of 0.9 eV, the upper end for aluminium-copper lines, which
 gives half the 105 C figure. The currents are the drop analysis's at the
-typical corner. Segment widths come from the database, since the current file
+typical corner.
+
+``routing_layers`` stands in for the sign-off's top-layer rule, which counts
+each signal port's pin on its bond pad (drawn by the kit on TopMetal2) as a net
+above Metal5. Segment widths come from the database, since the current file
 gives only the two ends of each segment.

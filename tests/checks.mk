@@ -10,7 +10,7 @@ CHECKS_BAD := $(CHECKS_OUT)/negative
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset
+OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset routing_layers
 NETLIST_CHECKS := scan bist reset
 
 .PHONY: own-checks own-checks-negative own-bad-layouts $(addprefix own-check-,$(OWN_CHECKS)) $(addprefix own-negative-,$(OWN_CHECKS))
@@ -21,6 +21,8 @@ OWN_ELECTROMIGRATION = CHECK_DB=$(CHECKS_DB) IR_DIR=$(1) TECH_LEF=$(CHECKS_TECH_
 OWN_UTILIZATION = CHECK_DB=$(1) SIZING_REPORT=$(2) $(CHECKS_OPENROAD) tests/layout/utilization.tcl
 CHECKS_SIZING := $(FLOW_BUILD)/floorplan/floorplan.rpt
 OWN_LANE_SPACING = CHECK_DB=$(1) $(CHECKS_OPENROAD) tests/layout/lane_spacing.tcl
+OWN_ROUTING_LAYERS = python3 tests/layout/routing_layers.py $(1)
+CHECKS_DEF := $(FLOW_BUILD)/final/orizaba_chip.def
 OWN_DECODER_LATENCY = DECODER_RTL_DIR=$(1) NUM_THREADS=4 bash tests/decoder/run.sh
 OWN_NETLIST = NETSIM_DIR=$(1) bash tests/netlist/run.sh $(2) $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 
@@ -74,6 +76,9 @@ own-check-electromigration:
 own-check-utilization:
 	$(call own_check,utilization,$(call OWN_UTILIZATION,$(CHECKS_DB),$(CHECKS_SIZING)),s/^(PASS|FAIL)  utilization  //p)
 
+own-check-routing_layers:
+	$(call own_check,routing_layers,$(call OWN_ROUTING_LAYERS,$(CHECKS_DEF)),s/^(PASS|FAIL)  routing_layers  //p)
+
 own-check-lane_spacing:
 	$(call own_check,lane_spacing,$(call OWN_LANE_SPACING,$(CHECKS_DB)),s/^(PASS|FAIL)  lane_spacing  //p)
 
@@ -118,6 +123,13 @@ own-negative-utilization:
 	@mkdir -p $(CHECKS_BAD)
 	sed -E 's/cell area ([0-9]+) um2/echo "cell area $$((\1 * 6 \/ 5)) um2"/e' $(CHECKS_SIZING) > $(CHECKS_BAD)/floorplan_grown.rpt
 	$(call own_negative,utilization,$(call OWN_UTILIZATION,$(CHECKS_DB),$(CHECKS_BAD)/floorplan_grown.rpt),^FAIL  utilization  [0-9.]+% over the L)
+
+# The bad input is the final DEF with one signal segment moved up to TopMetal1.
+own-negative-routing_layers:
+	@mkdir -p $(CHECKS_BAD)
+	awk '/^NETS/ { nets = 1 } nets && !done && /\+ ROUTED Metal3/ { sub(/ROUTED Metal3/, "ROUTED TopMetal1"); done = 1 } { print }' \
+		$(CHECKS_DEF) > $(CHECKS_BAD)/high_wire.def
+	$(call own_negative,routing_layers,$(call OWN_ROUTING_LAYERS,$(CHECKS_BAD)/high_wire.def),^FAIL  routing_layers  1 signal wires)
 
 own-negative-lane_spacing: own-bad-layouts
 	$(call own_negative,lane_spacing,$(call OWN_LANE_SPACING,$(CHECKS_BAD)/lanes_together.odb),^FAIL  lane_spacing  closest copies 0.0 um apart)

@@ -96,7 +96,7 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
 | `make synth floorplan place scan cts grt route final gds` | the flow stages; each saves a database and restarts only when its inputs' content changes |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run and our own checks |
-| `make own-checks` | our own checks on the final database: scan shift, memory BIST and four-state reset simulations of the final netlist, electromigration, utilization over the L, voted-copy spacing, decoder latency |
+| `make own-checks` | our own checks on the final database: scan shift, memory BIST and four-state reset simulations of the final netlist, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
 | `make own-checks-negative` | each own check on a bad input, where it must fail |
 | `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
 
