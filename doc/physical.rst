@@ -381,44 +381,32 @@ before that band.
 Status of the flow
 ------------------
 
-We ran every stage on the RTL at ``DECODER_WIDTH`` 16, at 6 threads, in a
-build folder of our own. Synthesis to the clock tree ran through ``make``. The
-global-route stage ran its route and timing repair, and we stopped it after 20
-minutes in antenna repair; the repair now runs with ``-allow_congestion`` like
-the rest of the stage, which has not been run yet. The detailed route, ECO and
-GDS stages have therefore not yet run on this flow's own databases. Their
-scripts were run on a global route of the same clock-tree database without the
-stage's repair: the ECO script up to extraction and the GDS steps ran to the
-end, and the detailed route did not converge (1,528 violations after six
-iterations, from 16,487 after the first), with 471 SRAM pins off the routing
-grid. The floorplan now aligns the SRAM pins with the grid; placement, scan
-stitching and the floorplan check ran on it (setup WNS -0.665 ns at placement,
-16 chains, every check item passed), and the stages after it were not run
-again. Global overflow stays near
-1,880, almost all of it across replay bank 3, which needs a floorplan change.
+The first pass (run 021) ran every stage at 8 threads on the RTL before
+freeze, with the final stage run by hand from ``final.tcl`` and the GDS
+commands, since the RTL of the freeze was committed while it ran. The second
+pass (run 022) carries the floorplan, clock and RTL fixes that the first called
+for and was stopped at global routing.
 
 =========================================== ===========================================
-figure                                      value
+figure (run 021)                            value
 =========================================== ===========================================
-scan chains (floorplan check)               16 chains of 405 to 416 flops, 20 lockup
-                                            latches, no forks
-clock tree, register depth                  9 to 10 buffers, mean arrival 2.61 ns at
-                                            the slow corner
-SRAM clock pins                             2.37 to 2.52 ns at the slow corner
-after the tree, slow corner alone           setup -0.22 ns (``bist_fail``), fast
-                                            corner alone: output hold -0.34 ns
-scan mode after the tree                    setup +0.118 ns, hold +0.052 ns
-global route overflow                       1,673 in gcells without capacity, mostly
-                                            across replay bank 3, 210 with tracks
-setup WNS / TNS on global routes            -0.606 ns / -2.4 ns after repair (from
-                                            -5.288 ns / -418.8 ns)
-hold on global routes                       -1.013 ns, a corner-mixing artefact at the
-                                            transmit registers; repair stopped there
+scan chains                                 16 chains of 405 to 416 flops, 20 lockup
+                                            latches
+after the tree, every mode, slow and fast   setup and hold met on placement parasitics,
+                                            worst +0.027 ns (scan hold at slow)
+global route overflow                       87 (25 without capacity, 62 on tracks), at
+                                            the upper replay channel's mouth
+setup WNS / TNS on global routes            -2.162 ns / -14.8 ns after repair (from
+                                            -2.697 ns / -594.7 ns)
+detailed route                              0 violations after 13 iterations, 4.62 m
+                                            of signal wire, 403,405 vias
+timing on extracted parasitics              setup -3.274 ns at slow; hold -0.979 ns at
+                                            slow and -0.849 ns at fast
+sign-off, slack                             setup -3.96 ns, 857 endpoints; hold down
+                                            to -2.45 ns (scan, slow)
 =========================================== ===========================================
 
-The GDS with ``filler.py -rd no_activ`` leaves Activ at 26% and GatPoly at
-4.7% of the die, under the kit's global minimums of 35% and 15%, so the
-density rules will fail until Activ and GatPoly are filled as well.
+The causes and the fixes are in the records of runs 021 and 022.
 
 Floorplan check
 ---------------

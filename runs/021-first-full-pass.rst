@@ -82,3 +82,62 @@ What follows
 
   on nets at the SRAM pins. The final stage runs with no round until that is
   understood.
+
+Sign-off
+--------
+
+``signoff run signoff/orizaba.toml --record`` on this database and GDS, at
+eight threads (figures in ``runs/signoff.csv``):
+
+============ ======= ==========================================================
+check        verdict what was seen
+============ ======= ==========================================================
+lock, size,  pass
+design,
+structure,
+placement,
+equiv, rtl,
+bench,
+coverage,
+mutants,
+gatesim,
+parasitics,
+corners,
+sdc,
+constrained,
+exceptions,
+macros,
+grid, power,
+lvs
+antenna      fail    two nets at ratios 212 and 235 of 200
+electrical   fail    2.9 ns slew at the SRAMs' BIST pins, 862 fF on one
+                     repair buffer
+slack        fail    setup -3.96 ns (857 endpoints), hold -1.09 ns (func,
+                     slow), -2.45 ns (scan, slow)
+clocks       fail    clock slew 1.7 ns at 14 pins, port skew 0.70 ns on
+                     host_rx_clk
+crossings    fail    no crossing was listed; with the list now in the
+                     configuration one item fails (a synchronizer's first
+                     stage feeds its scan chain's next flop)
+routing      fail    top layer: the 47 signal ports' bond-pad pins on
+                     TopMetal2
+ir           fail    VSS 1.67%, fed from one pad; 0.72% from all ten
+drc          fail    14 density windows, one recommended spacing (below)
+============ ======= ==========================================================
+
+Our own checks on the same database (``make own-checks``): the scan shift
+(16 chains, 405 to 416), memory BIST (2,570 cycles, alarm low) and four-state
+reset simulations of the final netlist pass, as do utilization (51.9% over
+the L), voted-copy spacing (56.7 um) and decoder latency (24 cycles at width
+32). Electromigration fails at 3.35 of the derated limit, at the supply pads'
+pin landings and on Metal1 cell-pin segments, which we have not yet told apart
+from misses of the check's width model.
+
+The DRC run took 97 minutes. Its misses are density windows of 800 x 800 um
+under the 25% minimum: Activ in the window that holds the notch, and Metal2 to
+Metal5 in windows over the notch and over the east and north pad ring, where
+our fill stops at 45% of each 100 um bin and leaves the pad ring out. One
+recommended rule (TM2.bR, 5 um) fires between the two ring legs along the
+notch, drawn 4.8 um apart. The kit's pad-exit markers (Pad.fR, 770 of them)
+lie inside the pad cells and are not counted. ``runs/021-signoff-excerpt.txt``
+holds the verdict lines.

@@ -62,7 +62,7 @@ from the RTL before the freeze (37,183 logic cells, 746,787 um2).
 | static IR drop per core rail | 1.6% at the workload | 1.67% on VSS fed from one pad; 0.72% with all ten core pads | sign-off, run 021 |
 | electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 3.35 at pad pin landings and Metal1 cell pins | own check, run 021 |
 | LVS | clean | clean | sign-off, run 021 |
-| DRC | clean, no waiver | 771 recommended pad-exit markers (Pad.fR), density 14 windows | sign-off, run 021 |
+| DRC | clean, no waiver | 14 density windows under the 25% minimum (Activ 1, Metal2 to Metal5 13) and one recommended TopMetal2 spacing at the notch's ring legs | sign-off, run 021 |
 | antennas | clean | 2 nets at ratios 212 and 235 of 200 | sign-off, run 021 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
