@@ -28,7 +28,9 @@ The overflow fell from 1,878 to 87 (25 in gcells without capacity, 62 on
 tracks), all at the mouth of the upper replay channel (x 1030 to 1152 um,
 y 850 to 1000 um), one to three tracks a gcell on the horizontal layers.
 We routed on with it, against our rule of no overflow before detailed
-routing, for lack of time; the router cleared it.
+routing, for lack of time; the router cleared it. The map is
+``doc/orizaba_congestion.png``, and the VSS drop map, fed from the north pad
+alone, is ``doc/orizaba_ir_vss.png``.
 
 Detailed route
 --------------

@@ -32,6 +32,9 @@ The overflow without capacity lies in upright stripes over replay banks 2 and
 channel and cells above and below the pair now cross the two macros. The
 fences hold the registers at the pins, but the logic on the far side of each
 register is still placed by wirelength alone, and part of it lands beyond the
-macros. This arrangement is not taken further as it stands. A fence for that
+macros. The net most often named in those gcells is
+``u_core.replay_data_out`` (60 entries, then single nets of 30 and fewer):
+the fenced read registers now sit at the pins, and the long net moved to
+their outputs. This arrangement is not taken further as it stands. A fence for that
 logic, or a placement blockage over the rows behind the pair, is to be tried
 at placement and global route before the next routed pass.

@@ -13,6 +13,10 @@ for the host, and a memory BIST and 16 scan chains test the chip.
 ![Routed chip of run 021: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
 The picture is the routed GDS of run 021, drawn by `flow/scripts/layout_picture.py`.
+Its global-route congestion is in `doc/orizaba_congestion.png`
+(`flow/scripts/congestion_picture.py`) and its VSS drop, fed from one pad, in
+`doc/orizaba_ir_vss.png` (`flow/scripts/ir_picture.py`); run 022's congestion
+is in `doc/orizaba_congestion_fences.png`.
 
 **Status: not signed off.** The first pass has gone from RTL to a sealed and
 filled GDS (run 021), and the whole sign-off has run on it. LVS, gate-level
@@ -118,7 +122,9 @@ without a colon. The main ones:
 * Density windows (the Activ window at the notch, metal windows over the
   routing) and the kit's recommended pad-exit rule at every bond pad.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
-  which the kit draws on TopMetal2, as a net above Metal5.
+  which the kit draws on TopMetal2, as a net above Metal5. We take this as a
+  fault of the check (a `tool:` row in `signoff/pending`), and our own check
+  `routing_layers`, which reads the routed DEF, stands in for it.
 * Electromigration, judged by our own check against derated limits.
 * The locked scrub-pass goal is the limit at decoder width 32.
 
