@@ -37,21 +37,17 @@ proc covers {outer inner} {
 }
 
 # OUTLINE
-# The notch is found from the rows: the top rows end at its west edge, and the highest row that reaches
-# the core's east edge ends at its south edge.
+# The notch is the placement blockage that reaches past the core's north-east corner. Rows stop short of
+# it on purpose (the fill band), so they no longer mark its edges.
 lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-set top_row 0
 set notch_x 0
 set notch_y 0
-foreach row [$block getRows] {
-    lassign [box_of $row] x0 y0 x1 y1
-    if {$y1 > $top_row} {
-        set top_row $y1
-        set notch_x $x1
-    } elseif {$y1 == $top_row} {
-        set notch_x [expr {max($notch_x, $x1)}]
+foreach blockage [$block getBlockages] {
+    lassign [box_of $blockage] x0 y0 x1 y1
+    if {$x1 >= $core_x1 && $y1 >= $core_y1 && $x0 > $core_x0 && $y0 > $core_y0} {
+        set notch_x $x0
+        set notch_y $y0
     }
-    if {$x1 == $core_x1} { set notch_y [expr {max($notch_y, $y1)}] }
 }
 set width [expr {$core_x1 - $core_x0}]
 set height [expr {$core_y1 - $core_y0}]

@@ -8,26 +8,21 @@ proc um {value} {
 }
 
 # L AREA
-# The notch is found from the rows as at placement: the top rows end at its west edge, and the highest
-# row that reaches the core's east edge ends at its south edge.
+# The notch is the placement blockage that reaches past the core's north-east corner.
 set core [$block getCoreArea]
 set core_x1 [$core xMax]
 set core_y1 [$core yMax]
-set top_row 0
 set notch_x 0
 set notch_y 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $top_row} {
-        set top_row [$box yMax]
-        set notch_x [$box xMax]
-    } elseif {[$box yMax] == $top_row} {
-        set notch_x [expr {max($notch_x, [$box xMax])}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] >= $core_x1 && [$box yMax] >= $core_y1 && [$box xMin] > [$core xMin] && [$box yMin] > [$core yMin]} {
+        set notch_x [$box xMin]
+        set notch_y [$box yMin]
     }
-    if {[$box xMax] == $core_x1} { set notch_y [expr {max($notch_y, [$box yMax])}] }
 }
-if {$top_row == 0 || $notch_x >= $core_x1 || $notch_y == 0 || $notch_y >= $core_y1} {
-    puts "FAIL  utilization  no notch found in the rows of $::env(CHECK_DB)"
+if {$notch_x == 0 || $notch_y == 0} {
+    puts "FAIL  utilization  no notch blockage found in $::env(CHECK_DB)"
     exit 1
 }
 set notch_width [um [expr {$core_x1 - $notch_x}]]
