@@ -58,12 +58,12 @@ from the RTL before the freeze (37,183 logic cells, 746,787 um2).
 | hold, every corner | WNS >= 0 | -1.09 ns func slow, -0.76 ns func fast, -2.45 ns scan slow | sign-off, run 021 |
 | scan chains | 16, by location | 16 chains of 405 to 416 flops, 20 lockup latches; shift simulation passes on the final netlist | own check `netlist_scan`, run 021 |
 | memory BIST on the final netlist | passes | 2,570 cycles, alarm low | own check `netlist_bist`, run 021 |
-| RTL line and branch coverage | 90% | passes (3 of 3 items) | sign-off, run 021 |
-| mutants caught | 26 of 30, 14 of 20 in control | passes; seven survivors listed in doc/verification.rst | sign-off, run 021 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 021 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 021 |
 | global route overflow | 0 | 87 (62 on tracks) | run 021 |
 | detailed route violations | 0 | 0 | run 021 |
 | power at the workload | | 111.3 mW (pads 40.1 mW) | sign-off, run 021 with ten feed pads |
-| static IR drop per core rail | 1.6% at the workload | 1.67% on VSS fed from one pad; 0.72% with all ten core pads | sign-off, run 021 |
+| static IR drop per core rail | 1.6% at the workload | VSS 1.67% and VDD 1.51%, each fed from one pad; 0.72% with all ten core pads | sign-off, run 021 |
 | electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 3.35 at pad pin landings and Metal1 cell pins | own check, run 021 |
 | LVS | clean | clean | sign-off, run 021 |
 | DRC | clean, no waiver | 14 density windows under the 25% minimum (Activ 1, Metal2 to Metal5 13) and one recommended TopMetal2 spacing at the notch's ring legs | sign-off, run 021 |
