@@ -133,15 +133,15 @@ amount on the 5 nm grid, up from the south edge or down from the north edge,
 that puts a track at least 0.06 um inside its pin row. The banks move by 0.14
 to 0.62 um.
 
-The registers wired straight to a bank's pins (its read registers, write data,
-address and enables, 128 for a replay bank and 137 for a receive bank) get a
-fence of their own along the bank's pin edge, just beyond the 10 um halo,
-sized for 35% density (30.2 um and 34.0 um deep). Registers wired to more
-than one bank, such as the BIST port's, stay free. In the first routed pass
-the placer had put replay bank 3's read registers behind receive bank 1,
-300 um from the pins across two macros, and their nets went round the
-column's east end. A density of 50% gave fences of 22.7 um, in which global
-placement diverged (``GPL-0307``).
+The placer is left to place the registers wired to the bank pins. Runs 022
+and 023 fenced them along each bank's pin edge, and then also the registers
+that load all 256 bits of ``replay_data_out``, in front of the channel
+mouths. Both overflowed at global routing across replay banks 2 and 3 (about
+1,700 gcells without capacity, against 25 without fences): about 250 nets
+run between the receive region north of receive bank 1 and the replay
+channels in every placement, and the only way round the column is the
+corridor east of its end, which the fences filled. The corridor is kept free
+of fences other than the voted lanes.
 
 Voted lanes
 -----------

@@ -30,8 +30,9 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/scripts/setup.tcl flow/scripts/floorpl
 PLACE_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/place.tcl $(CONSTRAINTS)
 SCAN_INPUTS := $(PLACE_DB) flow/scripts/setup.tcl flow/scripts/scan.tcl flow/scripts/constraints.tcl $(CONSTRAINTS)
 CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl \
+	flow/scripts/rebuffer_chains.tcl flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
+GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/rebuffer_chains.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
-GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl
 FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
 	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
@@ -138,7 +139,7 @@ $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	cat $(FLOW_BUILD)/cts/timing_func_slow.rpt $(FLOW_BUILD)/cts/timing_func_fast.rpt
 
 $(GRT_DB): $(FLOW_BUILD)/grt/inputs.sha256
-	$(call run_stage,grt/grt.log,CORNERS=slow $(OPENROAD) flow/scripts/grt.tcl)
+	$(call run_stage,grt/grt.log,CORNERS="slow fast" $(OPENROAD) flow/scripts/grt.tcl)
 	cat $(FLOW_BUILD)/grt/timing_grt.rpt
 
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256

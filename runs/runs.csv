@@ -11,3 +11,6 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 015,2026-12-20,311e71c + flow changes (uncommitted),scan (aligned SRAMs),-0.665,-1.258,-0.674,n/a,n/a,n/a,floorplan moves the banks 0.14-0.62 um so every SRAM pin has a track; placement and scan reran; floorplan check passed with 16 chains; later stages not rerun
 020,2026-12-20,16f242e (placement probe),global placement,-0.069,-0.464,-0.681,n/a,n/a,1371439,receive bank 1 back to back with replay bank 3; stopped at scan stitching when a drop probe found the top row of the east part without a rail (PSM-0069)
 021,2026-12-21,16f242e + final stage by hand,GDS,-3.274,-175.6,-0.979,87,0,1461513,first pass to GDS; overflow 87 at the upper replay channel's mouth; router 0 violations after 13 iterations; timing on extracted parasitics one corner a session (fast hold -0.849); sign-off figures in runs/signoff.csv
+022,2026-12-21,5e54493 (pass 2 build),global route,-5.060,n/a,-2.630,1347,n/a,n/a,pin-register fences at 35% density; 1261 overflow without capacity over replay banks 2 and 3 and 86 on tracks; WNS and hold before repair; stopped in repair
+023a,2026-12-21,4d7acab + flow changes (uncommitted),global route,-7.110,-1239.2,-1.761,1952,n/a,1451296,replay pin-register fences and the replay consumer fence; 1686 overflow without capacity and 266 on tracks; before repair; stopped
+023b,2026-12-21,4d7acab + flow changes (uncommitted),global route,-4.522,-2958.5,-3.310,1928,n/a,1446133,replay consumer fence alone; 1771 overflow without capacity and 157 on tracks; before repair; stopped

@@ -102,7 +102,7 @@ own-negative-electromigration:
 	-cp $(SIGNOFF_OUT)/ir/*.current.csv $(CHECKS_BAD)/ir_unparsed/
 	-awk -F, -v OFS=, 'NR == 2 { $$7 = "1.0" } { print }' $(SIGNOFF_OUT)/ir/VDD.current.csv > $(CHECKS_BAD)/ir_overload/VDD.current.csv
 	echo "Metal1,370.2100,1319.2200,Metal1,370.4700,1319.2200,unknown" >> $(CHECKS_BAD)/ir_unparsed/VDD.current.csv
-	$(call own_negative,electromigration_overload,$(call OWN_ELECTROMIGRATION,$(CHECKS_BAD)/ir_overload),^FAIL  electromigration .* [1-9][0-9]* segments or vias over)
+	$(call own_negative,electromigration_overload,$(call OWN_ELECTROMIGRATION,$(CHECKS_BAD)/ir_overload),^FAIL  electromigration  worst [1-9][0-9]{2}[0-9]*\.)
 	$(call own_negative,electromigration_unparsed,$(call OWN_ELECTROMIGRATION,$(CHECKS_BAD)/ir_unparsed),^ERROR unparsed line in )
 	@if grep -q '^PASS ' $(CHECKS_BAD)/electromigration_overload.result \
 		&& grep -q '^PASS ' $(CHECKS_BAD)/electromigration_unparsed.result; then \

@@ -1,6 +1,7 @@
 set start_database $::env(FLOW_BUILD)/scan/orizaba_chip.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/rebuffer_chains.tcl
 set reports $build/cts
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -21,6 +22,79 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+
+# STRAY CLOCK SINKS
+# The tree builder can hang a register on a branch buffer far from it: a replay read register was driven
+# from 770 um away and saw 1.7 ns of clock slew once routed. A register more than 200 um from its clock
+# driver moves to the nearest clock net of its own tree that has fewer than eight sinks.
+set block [ord::get_db_block]
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[regexp {^clknet_(?:leaf_)?[\d_]+_(.*)$} [$net getName] -> tree]} {
+        dict lappend leaves $tree [list $net {*}[centre [[$net getFirstOutput] getInst]]]
+    }
+}
+set limit [expr {200 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set strays 0
+foreach net [$block getNets] {
+    if {![regexp {^clknet_(?:leaf_)?[\d_]+_(.*)$} [$net getName] -> tree]} continue
+    lassign [centre [[$net getFirstOutput] getInst]] x y
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] ne "CLK" || [[$inst getMaster] isBlock]} continue
+        lassign [centre $inst] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) <= $limit} continue
+        set best ""
+        set best_distance 1e18
+        foreach leaf [dict get $leaves $tree] {
+            lassign $leaf leaf_net leaf_x leaf_y
+            set distance [expr {abs($sink_x - $leaf_x) + abs($sink_y - $leaf_y)}]
+            if {$distance < $best_distance && [llength [$leaf_net getITerms]] <= 8} {
+                set best $leaf_net
+                set best_distance $distance
+            }
+        }
+        stop_if {$best eq ""} "no leaf of $tree has room for [$inst getName]"
+        puts [format "stray clock sink %s moves from %s to %s, %.0f um away" [$inst getName] [$net getName] \
+            [$best getName] [expr {$best_distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+        $term disconnect
+        $term connect $best
+        incr strays
+    }
+}
+puts "$strays stray clock sinks moved"
+
+# TEST CLOCK TAPS
+# In scan the receive domains take core_clk through their test clock muxes, which the tree builder hangs
+# on leaves of the macro tree. Behind the receive tree that left the receive port registers 2.4 ns after
+# the core registers' mean at the slow corner, where 1.5 ns is allowed. Each receive mux takes core_clk
+# from the nearest second-level buffer of the register tree instead, about 1.8 ns after the pad.
+foreach interface {link host} {
+    set mux [$block findInst u_core.u_clocks.u_${interface}_rx_clock_mux.u_mux]
+    stop_if {$mux eq "NULL"} "no test clock mux for ${interface}_rx_clk"
+    lassign [centre $mux] x y
+    set best ""
+    set best_distance 1e18
+    foreach buffer [$block getInsts] {
+        if {![regexp {^clkbuf_2_\d+_\d+_core_clk_core_regs$} [$buffer getName]]} continue
+        lassign [centre $buffer] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    stop_if {$best eq ""} "no second-level buffer of the core register tree"
+    set tap [$mux findITerm A1]
+    $tap disconnect
+    $tap connect [[$best findITerm X] getNet]
+    puts [format "%s takes core_clk from %s, %.0f um away" [$mux getName] [$best getName] \
+        [expr {$best_distance / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
 detailed_placement
 
 # PROPAGATED CLOCKS
@@ -57,6 +131,63 @@ foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
 }
 close $handle
 puts [read [open $reports/sram_clocks.rpt]]
+
+# RECEIVE PORT REGISTERS
+# A receive interface's budget counts from its port registers' mean arrival, and each must lie within
+# 0.5 ns of it. Run 021's host port registers spread 0.70 ns from their mean at the slow corner. Each port
+# register (the capture registers and the chain heads that take a receive pin as scan input) that is more
+# than 0.25 ns ahead of the latest gets delay cells on its clock pin.
+proc port_registers {interface} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[regexp "^${interface}_rx_(data|frame)" [$bterm getName]]} { lappend nets [$bterm getNet] }
+    }
+    set registers {}
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach term [$net getITerms] {
+                if {[$term getIoType] eq "OUTPUT"} continue
+                set master [[$term getInst] getMaster]
+                if {[$master findMTerm CLK] ne "NULL"} {
+                    if {[[$term getMTerm] getName] in {D SCD}} { dict set registers [[$term getInst] getName] 1 }
+                } elseif {[regexp {^sg13g2_(IOPad|buf|dlygate)} [$master getName]]} {
+                    foreach output [[$term getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    lmap name [dict keys $registers] {get_pins $name/CLK}
+}
+
+set handle [open $reports/port_clocks.rpt w]
+set delays 0
+foreach interface {link host} {
+    set clock_pins [port_registers $interface]
+    set latest [tcl::mathfunc::max {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+    puts $handle [format "%s_rx_clk: %d port registers, latest %.3f ns at slow" $interface [llength $clock_pins] $latest]
+    foreach pin $clock_pins {
+        set before [get_property $pin arrival_max_rise]
+        set added 0
+        while {$latest - [get_property $pin arrival_max_rise] > 0.25 && $added < 8} {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name port_clock_delay$delays \
+                -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+            incr added
+            incr delays
+        }
+        puts $handle [format "  %s: %.3f ns, %d delay cells, %.3f ns" [get_full_name $pin] $before $added \
+            [get_property $pin arrival_max_rise]]
+    }
+}
+close $handle
+puts [read [open $reports/port_clocks.rpt]]
 detailed_placement
 report_clock_latency_summary $reports/latency_before_repair.rpt
 
@@ -89,6 +220,7 @@ set_case_analysis 0 [get_ports scan_en]
 # This session loads the slow corner only: setup, and the SRAM data inputs' hold (about 1 ns at the slow
 # corner). Hold at the fast corner and the scan mode follow in sessions of their own.
 repair_design
+remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 detailed_placement

@@ -1,6 +1,7 @@
 set start_database $::env(ECO_IN)
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/rebuffer_chains.tcl
 set block [ord::get_db_block]
 set reports $build/final
 set mode $::env(MODE)
@@ -15,66 +16,62 @@ if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final/$tag.spef
-read_spef $build/final/$tag.spef
+read_spef -reduce $build/final/$tag.spef
 report_timing_summary $reports ${tag}_before
 
-# PLACEMENT BEFORE THE ROUND
-# Every instance's place and master is kept, so that the nets of cells that the repair adds, resizes or
-# moves can be found and routed again afterwards.
-proc snapshot {} {
-    set places {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    }
-    return $places
-}
-
 # REPAIR ROUND
-# Fill comes out so that new and larger cells find sites, and every wire that touches a changed cell is
-# destroyed, since the incremental route keeps wires whose pins moved.
+# Repair works on the extracted parasitics, reduced to one model a net: with the full networks it placed
+# 100 hold buffers in 20 minutes. Nets that it adds have none until they are routed. Fill comes out so that
+# new and larger cells find sites.
 remove_fillers
-set before [snapshot]
-global_route -start_incremental
 set_max_transition 0.75 [current_design]
 foreach step $::env(ECO_STEPS) {
     switch $step {
         design { repair_design }
-        setup { repair_timing -setup -setup_margin 0.02 -repair_tns 100 }
+        setup { remove_rebuffer_chains; repair_timing -setup -setup_margin 0.02 -repair_tns 100 }
         hold { repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 }
         default { stop_if 1 "unknown ECO step $step" }
     }
 }
 detailed_placement
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $place} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed [$net getName] $net }
+
+# ROUTE AGAIN
+# Every signal wire is destroyed and the design is routed again from a new global route. Kept wires fail
+# both ways here: the router's pin patches at the off-grid SRAM and pad pins read back as non-orthogonal
+# wires (DRT-1010), and with those nets destroyed as well, the router took guides for every net and laid
+# new wires over the kept ones (739,196 violations after its second pass). Repair inside an incremental
+# global route was slower still: 326 hold buffers in 55 minutes.
+set wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
     }
 }
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "[dict size $changed] nets to route again"
-global_route -end_incremental -allow_congestion
+puts "$wires wires destroyed"
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
 
 # ANTENNAS
-# Rerouted nets can break the rule again; diodes go in before the fill.
 check_antennas -report_file $reports/${tag}_antenna.rpt
 if {[ant::antenna_violation_count] > 0} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
     detailed_placement
+    filler_placement $fill_cells
+    global_connect
     detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
     check_antennas -report_file $reports/${tag}_antenna.rpt
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 check_placement -verbose
 set missing [unconnected_supply_pins]
 stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"

@@ -117,10 +117,122 @@ def fill(target, region, cell, footprint, origin=None):
 
 def report(name, target, layer):
     index = layout.layer(layer, 22)
-    area = 0.0
+    area = pya.Region(target.shapes(index)).area()
     for instance in target.each_inst():
         area += instance.cell_inst.size() * pya.Region(instance.cell.shapes(index)).area()
     log(f"{name} fill: {100.0 * area * dbu * dbu / die_area:.2f}% of the die")
+
+
+# BINS AND WINDOWS
+bin_size = 100.0
+bin_area = um(bin_size) ** 2
+scratch = layout.create_cell("fill_scratch")
+origin = pya.Point(die.left, die.bottom)
+
+
+class Bins(pya.TileOutputReceiver):
+    def __init__(self):
+        self.values = {}
+
+    def put(self, ix, iy, tile, value, dbu, clip):
+        if isinstance(value, pya.Region):
+            self.values[(ix, iy)] = value & pya.Region(tile) if clip else value.dup()
+        else:
+            self.values[(ix, iy)] = self.values.get((ix, iy), 0.0) + value
+
+
+def coverage(specs):
+    processor = pya.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(bin_size, bin_size)
+    processor.tile_origin(die.left * dbu, die.bottom * dbu)
+    terms = []
+    for layer, datatype in specs:
+        index = layout.find_layer(layer, datatype)
+        if index is not None:
+            processor.input(f"layer{layer}_{datatype}", layout, top.cell_index(), index)
+            terms.append(f"layer{layer}_{datatype}")
+    if not terms:
+        return {}
+    covered = Bins()
+    processor.output("covered", covered)
+    processor.queue(f"_output(covered, (({' + '.join(terms)}) & _tile).area)")
+    processor.execute(f"coverage of {specs}")
+    return covered.values
+
+
+# Fill cells go to the scratch cell first, so that each bin's sites can be counted before its square is
+# chosen. A site belongs to the bin that holds its centre.
+def sites(region, cell, footprint, origin=None):
+    rest = fill(scratch, region, cell, footprint, origin)
+    placed = {}
+    for instance in scratch.each_inst():
+        for placement in instance.cell_inst.each_trans():
+            placed.setdefault(bin_of(placement * footprint.center()), []).append(placement)
+    scratch.clear_insts()
+    return rest, placed
+
+
+def emit(target, cell, transformations):
+    for placement in transformations:
+        target.insert(pya.CellInstArray(cell.cell_index(), placement))
+
+
+def bin_of(point):
+    return ((point.x - die.left) // um(bin_size), (point.y - die.bottom) // um(bin_size))
+
+
+def bin_box(key_bin):
+    left = die.left + key_bin[0] * um(bin_size)
+    bottom = die.bottom + key_bin[1] * um(bin_size)
+    return pya.Box(left, bottom, left + um(bin_size), bottom + um(bin_size)) & die
+
+
+# DENSITY WINDOWS
+# The kit's density deck steps 800 um windows by 400 um from the die's lower-left corner and adds a last
+# row and column that end on the die's upper and right edges. A window's density is estimated from its
+# bins, each counted by the share of its area that lies in the window.
+def window_starts(low, high):
+    starts = list(range(low, max(high - um(800.0), low) + 1, um(400.0)))
+    if starts[-1] + um(800.0) < high:
+        starts.append(high - um(800.0))
+    return starts
+
+
+windows = []
+for x in window_starts(die.left, die.right):
+    for y in window_starts(die.bottom, die.top):
+        window = pya.Box(x, y, x + um(800.0), y + um(800.0)) & die
+        shares = {}
+        first = bin_of(window.p1)
+        last = bin_of(window.p2 - pya.Vector(1, 1))
+        for ix in range(first[0], last[0] + 1):
+            for iy in range(first[1], last[1] + 1):
+                box = bin_box((ix, iy))
+                shares[(ix, iy)] = (box & window).area() / box.area()
+        windows.append((window, shares))
+
+
+def densities(covered):
+    results = []
+    for window, shares in windows:
+        area = sum(share * covered.get(key_bin, 0.0) for key_bin, share in shares.items())
+        results.append((window, shares, area / window.area()))
+    return results
+
+
+dense_goal = 0.28
+
+
+def summary(name, covered):
+    results = densities(covered)
+    low = min(results, key=lambda result: result[2])
+    high = max(results, key=lambda result: result[2])
+    total = sum(covered.values()) / die.area()
+    log(f"{name} estimate: {100.0 * total:.1f}% of the die, windows {100.0 * low[2]:.1f}% at "
+        f"({low[0].left * dbu:.0f}, {low[0].bottom * dbu:.0f}) to {100.0 * high[2]:.1f}% at "
+        f"({high[0].left * dbu:.0f}, {high[0].bottom * dbu:.0f})")
 
 
 # ACTIV AND GATPOLY
@@ -169,11 +281,55 @@ for (layer, datatype), distance in [((1, 0), 1.1), ((5, 0), 1.1), ((6, 0), 1.1),
 log(f"Activ and GatPoly fill area {area.area() * dbu * dbu:.0f} um2")
 
 front_end_fill = container("fill_activ_gatpoly")
-for cell, footprint in [
-    fill_cell("fill_activ_large", 5.8, 5.8, [((1, 22), (0.6, 0.5, 5.2, 5.3)), ((5, 22), (0.4, 1.0, 5.4, 4.8))]),
-    fill_cell("fill_activ_small", 3.2, 3.2, [((1, 22), (0.6, 0.6, 2.6, 2.6)), ((5, 22), (0.4, 1.1, 2.8, 2.1))]),
-]:
-    area = fill(front_end_fill, area, cell, footprint)
+large = fill_cell("fill_activ_large", 5.8, 5.8, [((1, 22), (0.6, 0.5, 5.2, 5.3)),
+                                                  ((5, 22), (0.4, 1.0, 5.4, 4.8))])
+small = fill_cell("fill_activ_small", 3.2, 3.2, [((1, 22), (0.6, 0.6, 2.6, 2.6)),
+                                                  ((5, 22), (0.4, 1.1, 2.8, 2.1))])
+rest, large_sites = sites(area, *large)
+rest, small_sites = sites(rest, *small)
+activ = coverage([(1, 0), (1, 20), (1, 22)])
+activ_index = layout.layer(1, 22)
+for (cell, _), placed in [(large, large_sites), (small, small_sites)]:
+    cell_area = pya.Region(cell.shapes(activ_index)).area()
+    for key_bin, transformations in placed.items():
+        activ[key_bin] = activ.get(key_bin, 0.0) + len(transformations) * cell_area
+summary("Activ normal fill", activ)
+
+# In a bin of a window under 28%, denser cells take the place of the large one. Their Activ blocks are
+# 0.42 um apart (AFil.b), and GatPoly crosses every other one, since a strip over each would need 0.8 um
+# between the strips (GFil.c). The packed cell takes the strips too narrow for a pair. Their area keeps
+# 0.1 um more from the cells, because their Activ lies closer to the footprint's edge and must stay 1 um
+# from the cells' NWell (AFil.d).
+dense = set()
+for window, shares, density in densities(activ):
+    if density < dense_goal:
+        dense.update(shares)
+dense_area = pya.Region()
+kept = pya.Region()
+for (cell, footprint), placed in [(large, large_sites), (small, small_sites)]:
+    for key_bin, transformations in placed.items():
+        if key_bin in dense:
+            activ[key_bin] -= len(transformations) * pya.Region(cell.shapes(activ_index)).area()
+            continue
+        emit(front_end_fill, cell, transformations)
+        for placement in transformations:
+            kept.insert(footprint.transformed(placement))
+for key_bin in dense:
+    dense_area.insert(bin_box(key_bin))
+pair = fill_cell("fill_activ_pair", 10.83, 5.42, [((1, 22), (0.6, 0.21, 5.2, 5.21)),
+                                                 ((1, 22), (5.62, 0.21, 10.62, 5.21)),
+                                                 ((5, 22), (0.4, 0.81, 5.4, 4.61))])
+packed = fill_cell("fill_activ_packed", 5.8, 5.42, [((1, 22), (0.6, 0.21, 5.2, 5.21)),
+                                                    ((5, 22), (0.4, 0.81, 5.4, 4.61))])
+rest = area.sized(-um(0.1)) & dense_area - kept
+for cell, footprint in [pair, packed, small]:
+    rest, placed = sites(rest, cell, footprint)
+    cell_area = pya.Region(cell.shapes(activ_index)).area()
+    for key_bin, transformations in placed.items():
+        emit(front_end_fill, cell, transformations)
+        activ[key_bin] = activ.get(key_bin, 0.0) + len(transformations) * cell_area
+log(f"Activ: {len(dense)} dense bins")
+summary("Activ", activ)
 report("Activ", front_end_fill, 1)
 report("GatPoly", front_end_fill, 5)
 
@@ -184,17 +340,6 @@ report("GatPoly", front_end_fill, 5)
 # smaller squares take the narrow gaps. Fill keeps 0.42 um from the layer's own shapes (MFil.c), 1 um from
 # TRANS (MFil.d) and 3 um from the bond pads. The SRAMs get none on the layers they draw themselves, since
 # they were characterised without it, and are filled above them.
-class Bins(pya.TileOutputReceiver):
-    def __init__(self):
-        self.values = {}
-
-    def put(self, ix, iy, tile, value, dbu, clip):
-        if isinstance(value, pya.Region):
-            self.values[(ix, iy)] = value & pya.Region(tile) if clip else value.dup()
-        else:
-            self.values[(ix, iy)] = self.values.get((ix, iy), 0.0) + value
-
-
 def bins(base, layer, datatypes, space, size):
     processor = pya.TilingProcessor()
     processor.threads = threads
@@ -223,14 +368,55 @@ def bins(base, layer, datatypes, space, size):
     return free.values, existing.values
 
 
-bin_size = 100.0
-bin_area = um(bin_size) ** 2
 target = 0.45
 pads = shapes(41, 0).sized(um(3.0))
 trans = shapes(26, 0)
 no_fill = shapes(160, 0)
-scratch = layout.create_cell("fill_scratch")
-origin = pya.Point(die.left, die.bottom)
+
+
+# A bin that stays under 45% in a window that the normal fill leaves under 28% is filled as densely as the
+# rules allow, because a window that holds part of the notch must reach the kit's 25% on the rest. Bins
+# that reach 45% are left alone: dense fill in the pad ring, which has no Metal2, takes a window past the
+# 75% maximum. The free area is opened by 0.5 um, so that every piece is at least 1 um wide (MFil.a1), and
+# pieces longer than 5 um (MFil.a2) are cut by 0.42 um gaps (MFil.b) on a 5.42 um pitch. A narrow strip
+# is only cut across, because a cut along it would leave two halves too thin to keep.
+def opening(region):
+    return region.sized(-um(0.5)).sized(um(0.5)) & region
+
+
+def pieces(region):
+    limit = um(5.0) + 1
+    opened = opening(region)
+    box = opened.bbox()
+    across = pya.Region()
+    along = pya.Region()
+    for x in range(box.left - (box.left - origin.x) % um(5.42), box.right + um(5.42), um(5.42)):
+        across.insert(pya.Box(x - um(0.42), box.bottom, x, box.top))
+    for y in range(box.bottom - (box.bottom - origin.y) % um(5.42), box.top + um(5.42), um(5.42)):
+        along.insert(pya.Box(box.left, y - um(0.42), box.right, y))
+    large = opened.with_bbox_max(limit, None, False)
+    tall = large.with_bbox_width(0, limit, False)
+    wide = large.with_bbox_height(0, limit, False)
+    big = large.with_bbox_width(limit, None, False).with_bbox_height(limit, None, False)
+    result = (opened.with_bbox_max(0, limit, False) + opening(tall - along) + opening(wide - across)
+              + opening(big - across - along))
+
+    # The opening splits a region at a neck narrower than 1 um and leaves the two sides that close, and
+    # pieces joined at a step can be narrower than 1 um there. Such spots are cut out by their bounding
+    # boxes, snapped to the 5 nm grid because a check's marker can end off the grid, and opened again,
+    # twice, and any piece still at fault is dropped. So are pieces along slanted edges, whose corners can
+    # fall off the grid.
+    for attempt in range(3):
+        faults = (result.width_check(um(1.0)).polygons(um(0.01))
+                  + result.space_check(um(0.42)).polygons(um(0.01)))
+        if faults.is_empty():
+            break
+        if attempt == 2:
+            result -= result.interacting(faults)
+        else:
+            result = opening(result - faults.extents().sized(um(0.42)).snapped(um(0.005), um(0.005)))
+    return result.rectilinear()
+
 
 for name, layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     base = chip - blocked.get(name, pya.Region()) - pads - trans.sized(um(1.0)) - no_fill
@@ -242,6 +428,7 @@ for name, layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50
     free, existing = bins(base, layer, (0, 22), 0.42, bin_size)
     key = name.lower()
     metal_fill = container(f"fill_{key}")
+    fill_index = layout.layer(layer, 22)
     sizes = [4.0, 3.6, 3.2, 2.8, 2.4, 2.0, 1.6, 1.2]
     squares = [fill_cell(f"fill_{key}_square_{side:.1f}".replace(".", "p"), 5.0, 5.0,
                          [((layer, 22), ((5.0 - side) / 2, (5.0 - side) / 2, (5.0 + side) / 2, (5.0 + side) / 2))])
@@ -250,21 +437,72 @@ for name, layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50
               fill_cell(f"fill_{key}_bar_along", 2.4, 5.0, [((layer, 22), (0.3, 0.3, 2.1, 4.7))]),
               fill_cell(f"fill_{key}_square_small", 2.4, 2.4, [((layer, 22), (0.3, 0.3, 2.1, 2.1))]),
               fill_cell(f"fill_{key}_square_tiny", 1.5, 1.5, [((layer, 22), (0.25, 0.25, 1.25, 1.25))])]
-    for key_bin, region in free.items():
+
+    shape_areas = {cell.cell_index(): pya.Region(cell.shapes(fill_index)).area() for cell, _ in squares + narrow}
+    narrow_footprint = {cell.cell_index(): footprint for cell, footprint in narrow}
+
+    # Normal fill per bin
+    area = pya.Region()
+    for region in free.values():
+        area += region
+    rest, square_sites = sites(area, squares[0][0], squares[0][1], origin)
+    plans = {}
+    short = pya.Region()
+    for key_bin in free:
+        placed = square_sites.get(key_bin, [])
         needed = target * bin_area - existing.get(key_bin, 0.0)
-        if needed <= 0 or region.is_empty():
+        if needed <= 0:
+            plans[key_bin] = []
             continue
-        remaining = fill(scratch, region, squares[0][0], squares[0][1], origin)
-        sites = sum(instance.cell_inst.size() for instance in scratch.each_inst())
         choice = 0
         for index, side in enumerate(sizes):
-            if sites * um(side) ** 2 >= needed:
+            if len(placed) * um(side) ** 2 >= needed:
                 choice = index
-        scratch.clear_insts()
-        fill(metal_fill, region, squares[choice][0], squares[choice][1], origin)
-        if choice == 0 and sites * um(sizes[0]) ** 2 < needed:
-            for cell, footprint in narrow:
-                remaining = fill(metal_fill, remaining, cell, footprint)
+        plans[key_bin] = [(squares[choice][0], placed)]
+        if choice == 0 and len(placed) * um(sizes[0]) ** 2 < needed:
+            short.insert(bin_box(key_bin))
+    remaining = rest & short
+    for cell, footprint in narrow:
+        remaining, placed = sites(remaining, cell, footprint)
+        for key_bin, transformations in placed.items():
+            plans.setdefault(key_bin, []).append((cell, transformations))
+    metal = dict(existing)
+    for key_bin, plan in plans.items():
+        metal[key_bin] = metal.get(key_bin, 0.0) + sum(
+            len(transformations) * shape_areas[cell.cell_index()] for cell, transformations in plan)
+    summary(f"{name} normal fill", metal)
+
+    # Dense bins
+    dense = set()
+    for window, shares, density in densities(metal):
+        if density < dense_goal:
+            dense.update(key_bin for key_bin in shares
+                         if key_bin in free and metal[key_bin] < target * bin_area)
+    dense_area = pya.Region()
+    narrow_footprints = pya.Region()
+    for key_bin, plan in plans.items():
+        if key_bin in dense:
+            dense_area.insert(bin_box(key_bin))
+            continue
+        for cell, transformations in plan:
+            emit(metal_fill, cell, transformations)
+            if cell.cell_index() in narrow_footprint:
+                footprint = narrow_footprint[cell.cell_index()]
+                for placement in transformations:
+                    narrow_footprints.insert(footprint.transformed(placement))
+
+    # The dense area keeps 0.21 um from the bins around it, as fill cells keep at least that from their own
+    # bin, and 0.42 um from narrow cells that reach into it.
+    dense_area.merge()
+    extra = pieces(area & dense_area.sized(-um(0.21)) - narrow_footprints.sized(um(0.17)))
+    metal_fill.shapes(fill_index).insert(extra)
+    for key_bin in dense:
+        metal[key_bin] = existing.get(key_bin, 0.0)
+    for polygon in extra.each():
+        key_bin = bin_of(polygon.bbox().center())
+        metal[key_bin] = metal.get(key_bin, 0.0) + polygon.area()
+    log(f"{name}: {len(dense)} dense bins")
+    summary(name, metal)
     report(name, metal_fill, layer)
 
 # TOP METALS

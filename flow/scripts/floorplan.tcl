@@ -215,60 +215,6 @@ foreach row [$block getRows] {
 }
 record [format "fill band %.2f um wide along the notch, rows cut from x %.2f and y %.2f" $band $band_x $band_y]
 
-# PIN REGISTERS
-# The registers wired straight to a bank's pins get a fence along its pin edge, just beyond the halo. Left
-# to the placer, replay bank 3's read registers landed behind receive bank 1, 300 um away across two
-# macros, and their nets went round the column's east end (2.7 ns over at the slow corner after routing).
-set pin_density 0.35
-proc pin_registers {inst} {
-    set registers {}
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$term getMTerm] getName] in {A_CLK A_BIST_CLK}} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {$cell ne $inst && [[$cell getMaster] findMTerm CLK] ne "NULL"} { dict set registers [$cell getName] $cell }
-        }
-    }
-    return [dict values $registers]
-}
-
-# A register wired to more than one bank, such as the BIST port's, stays free.
-set owners {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach register [pin_registers $inst] { dict lappend owners [$register getName] [$inst getName] }
-}
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set registers [lmap register [pin_registers $inst] {
-        if {[llength [dict get $owners [$register getName]]] > 1} continue
-        set register
-    }]
-    set area 0.0
-    foreach register $registers {
-        set master [$register getMaster]
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    }
-    set height [expr {max(3, ceil($area / $pin_density / $macro_width / $row_height)) * $row_height}]
-    lassign [lmap edge {xMin yMin xMax yMax} {expr {double([[$inst getBBox] $edge]) / $dbu}}] x0 y0 x1 y1
-    if {[$inst getOrient] eq "MX"} {
-        set fence_y0 [expr {ceil(($y1 + $halo - $core_y0) / $row_height) * $row_height + $core_y0}]
-    } else {
-        set fence_y0 [expr {floor(($y0 - $halo - $core_y0) / $row_height) * $row_height + $core_y0 - $height}]
-    }
-    set name [regsub -all {\W+} [$inst getName] _]
-    set region [odb::dbRegion_create $block pins_$name]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round(($fence_y0 + $height) * $dbu)}]
-    $region setRegionType EXCLUSIVE
-    set group [odb::dbGroup_create $region pins_$name]
-    foreach register $registers { $group addInst $register }
-    record [format "%s: %d pin registers in %.2f x %.2f um at (%.2f, %.2f)" [$inst getName] [llength $registers] \
-        [expr {$x1 - $x0}] $height $x0 $fence_y0]
-}
-
 # VOTED LANES
 # The three protocol_state_lane copies get regions of their own east of the replay channel mouths,
 # so that one particle track cannot upset two copies of a register.

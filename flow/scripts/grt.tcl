@@ -1,6 +1,7 @@
 set start_database $::env(FLOW_BUILD)/cts/orizaba_chip.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/rebuffer_chains.tcl
 set block [ord::get_db_block]
 set reports $build/grt
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -17,7 +18,7 @@ source flow/scripts/transmit_hold.tcl
 # SRAM output drives gets one beside it.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-# A diode joins the fence of the registers beside it, since no other cell may stand in a fence.
+# A diode beside a fenced gate joins its fence, since no other cell may stand in a fence.
 proc add_diode {net x y group} {
     global block diode diodes
     set inst [odb::dbInst_create $block $diode sram_diode_$diodes]
@@ -30,7 +31,6 @@ proc add_diode {net x y group} {
 
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
-    set fence [$block findGroup pins_[regsub -all {\W+} [$sram getName] _]]
     foreach term [$sram getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -38,7 +38,7 @@ foreach sram [$block getInsts] {
         if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         if {[$term isInputSignal]} {
             set box [$term getBBox]
-            add_diode $net [$box xMin] [$box yMin] $fence
+            add_diode $net [$box xMin] [$box yMin] NULL
         } elseif {[$term isOutputSignal]} {
             foreach load [$net getITerms] {
                 if {$load eq $term || ![$load isInputSignal]} continue
@@ -72,8 +72,10 @@ puts [read [open $reports/overflow.rpt]]
 
 # REPAIR ON GLOBAL ROUTES
 # Each repair is followed by legalization and the rerouting of the nets that it moved. The session loads
-# the slow corner only, so hold is repaired here for the SRAM inputs at that corner; the fast corner's hold
-# was repaired after the tree and is judged again on the routed database.
+# the slow and fast corners, since the routed database goes to sign-off without a later hold repair: run
+# 021 missed hold by 0.85 ns at the fast corner on routed SRAM data inputs and shift paths. With both
+# corners loaded the divided transmit clocks take the slow latency up to their dividers at the fast corner
+# too, which can only add hold buffers on the paths into the transmit port registers.
 estimate_parasitics -global_routing
 report_timing_summary $reports before_repair
 set_max_transition 0.75 [current_design]
@@ -81,6 +83,7 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
@@ -88,7 +91,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 set missing [unconnected_supply_pins]

@@ -15,11 +15,12 @@ set ring_spacing 5.0
 set strap_width 4.0
 set strap_pitch 75.6
 
-# Each strap layer is offset so that one strap starts 1 um inside the notch. The core ring's legs beside the
-# notch then fall in the gap west of (or below) that strap, clear of every other strap.
+# Each strap layer is offset so that one strap starts 0.5 um inside the notch. The core ring's legs beside the
+# notch then fall in the gap west of (or below) that strap, clear of every other strap. At 1 um the strap
+# below the legs stood 4.8 um from them, short of the 5 um that TM2.bR recommends.
 proc strap_offset {edge notch} {
     global strap_pitch
-    set offset [expr {fmod($notch + 1.0 - $edge, $strap_pitch / 2)}]
+    set offset [expr {fmod($notch + 0.5 - $edge, $strap_pitch / 2)}]
     if {$offset < 0} { set offset [expr {$offset + $strap_pitch / 2}] }
     return [format %.2f $offset]
 }

@@ -1,6 +1,7 @@
 set start_database $::env(REPAIR_IN)
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
+source flow/scripts/rebuffer_chains.tcl
 set reports $build/$::env(REPAIR_STAGE)
 set mode $::env(MODE)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -16,6 +17,9 @@ if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
 # the scan inputs.
 estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
+
+if {"setup" in $::env(REPAIR_STEPS)} { remove_rebuffer_chains }
+
 foreach step $::env(REPAIR_STEPS) {
     switch $step {
         design { repair_design }

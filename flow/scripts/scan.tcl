@@ -117,6 +117,52 @@ foreach members $blocks {
     lappend chains [lmap flop $chain {lrange $flop 0 1}]
 }
 
+# A synchronizer's first stage is followed in its chain by its own second stage, the flop that its output
+# already drives, wherever location put that flop. The first stage's output then feeds no other flop in
+# shift, and no chain can end on it.
+proc second_stage {inst} {
+    foreach load [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+            return [$load getInst]
+        }
+    }
+    return NULL
+}
+
+set pairs 0
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set position 0
+    while {$position < [llength [lindex $chains $index]]} {
+        lassign [lindex $chains $index $position] inst branch
+        incr position
+        if {![first_stage $inst]} continue
+        set second [second_stage $inst]
+        stop_if {$second eq "NULL"} "the synchronizer stage [$inst getName] drives no second stage"
+        if {[lindex $chains $index $position 0] eq $second} { incr pairs; continue }
+        set moved ""
+        foreach other [lsearch -all [lmap chain $chains {expr {[lsearch -index 0 $chain $second] >= 0}}] 1] {
+            set chain [lindex $chains $other]
+            set at [lsearch -index 0 $chain $second]
+            set moved [lindex $chain $at]
+            lset chains $other [lreplace $chain $at $at]
+            if {$other == $index && $at < $position} { incr position -1 }
+        }
+        stop_if {$moved eq ""} "the second stage [$second getName] of [$inst getName] is in no chain"
+        stop_if {[lindex $moved 1] ne $branch} "the synchronizer stages [$inst getName] and [$second getName] are on different clock branches"
+        lset chains $index [linsert [lindex $chains $index] $position $moved]
+        incr pairs
+    }
+}
+foreach chain $chains {
+    foreach flop $chain next [lrange $chain 1 end] {
+        if {[first_stage [lindex $flop 0]]} {
+            stop_if {$next eq "" || [lindex $next 0] ne [second_stage [lindex $flop 0]]} \
+                "synchronizer stage [[lindex $flop 0] getName] is not followed by its second stage"
+        }
+    }
+}
+puts "$pairs synchronizer first stages followed by their second stages"
+
 # STITCHING
 # Chain k enters on the net that u_scan_out<k>'s scan input takes before stitching (a receive data pad's
 # core-side output) and leaves through that mux. Where the chain changes clock branch, a lockup latch

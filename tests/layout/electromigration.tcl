@@ -66,11 +66,51 @@ proc add_to_bins {table key x0 y0 x1 y1 item} {
     }
 }
 
+# Rectangles of one layer that overlap or abut end to end with the same extent across are one piece of
+# metal, so they are joined before a width is taken. The pad ring's supply bus is drawn as one rectangle
+# per pad and filler, some only 1 um long, and each supply pad's 3 um landing strip continues its bond
+# pad. A joined rectangle counts as a cell pin only if all its parts are.
+proc join_along {rectangles axis} {
+    set groups {}
+    foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1 kind
+        if {$axis eq "x"} {
+            dict lappend groups $y0,$y1 [list $x0 $x1 $kind]
+        } else {
+            dict lappend groups $x0,$x1 [list $y0 $y1 $kind]
+        }
+    }
+    set joined {}
+    dict for {across runs} $groups {
+        lassign [split $across ,] low high
+        set current {}
+        foreach run [lsort -integer -index 0 $runs] {
+            lassign $run start end kind
+            if {[llength $current] && $start <= [lindex $current 1]} {
+                lassign $current first last part
+                set current [list $first [expr {max($last, $end)}] [expr {$part eq "cell" && $kind eq "cell" ? "cell" : "metal"}]]
+                continue
+            }
+            if {[llength $current]} { lappend joined [along_to_rectangle $axis $current $low $high] }
+            set current $run
+        }
+        lappend joined [along_to_rectangle $axis $current $low $high]
+    }
+    return $joined
+}
+
+proc along_to_rectangle {axis run low high} {
+    lassign $run first last kind
+    if {$axis eq "x"} { return [list $first $low $last $high $kind] }
+    return [list $low $first $high $last $kind]
+}
+
 proc index_net {net} {
-    global shapes vias via_cuts dbu
+    global shapes vias via_cuts dbu bin
     set shapes {}
     set vias {}
     set via_cuts {}
+    set rectangles {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             set x0 [$box xMin]
@@ -92,8 +132,7 @@ proc index_net {net} {
                 dict set via_cuts $id [list $cut $cuts [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
                 add_to_bins vias $cut $x0 $y0 $x1 $y1 [list $x0 $y0 $x1 $y1 $id]
             } else {
-                set width [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-                add_to_bins shapes [[$box getTechLayer] getName] $x0 $y0 $x1 $y1 [list $x0 $y0 $x1 $y1 $width]
+                dict lappend rectangles [[$box getTechLayer] getName] [list $x0 $y0 $x1 $y1 metal]
             }
         }
     }
@@ -102,6 +141,7 @@ proc index_net {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set orient [$inst getOrient]
+        set kind [expr {[[$inst getMaster] getType] eq "CORE" ? "cell" : "metal"}]
         lassign [$inst getOrigin] origin_x origin_y
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
@@ -113,9 +153,37 @@ proc index_net {net} {
                 set y0 [expr {min($ay, $by) + $origin_y}]
                 set x1 [expr {max($ax, $bx) + $origin_x}]
                 set y1 [expr {max($ay, $by) + $origin_y}]
-                set width [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
-                add_to_bins shapes [$layer getName] $x0 $y0 $x1 $y1 [list $x0 $y0 $x1 $y1 $width]
+                dict lappend rectangles [$layer getName] [list $x0 $y0 $x1 $y1 $kind]
             }
+        }
+    }
+
+    # A standard cell's supply finger lies across its rail, and the drop model strings the rail's nodes
+    # through the finger's centre, so the rail current between them is judged on the rail under the finger.
+    dict for {layer parts} $rectangles {
+        set joined [join_along [join_along $parts x] y]
+        set wide {}
+        foreach rectangle $joined {
+            lassign $rectangle x0 y0 x1 y1 kind
+            if {$kind ne "cell"} { add_to_bins wide $layer $x0 $y0 $x1 $y1 $rectangle }
+        }
+        foreach rectangle $joined {
+            lassign $rectangle x0 y0 x1 y1 kind
+            set width [expr {min($x1 - $x0, $y1 - $y0) / double($dbu)}]
+            if {$kind eq "cell"} {
+                for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+                    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+                        if {![dict exists $wide $layer,$i,$j]} continue
+                        foreach rail [dict get $wide $layer,$i,$j] {
+                            lassign $rail rx0 ry0 rx1 ry1
+                            if {$rx0 < $x1 && $rx1 > $x0 && $ry0 < $y1 && $ry1 > $y0} {
+                                set width [expr {max($width, min($rx1 - $rx0, $ry1 - $ry0) / double($dbu))}]
+                            }
+                        }
+                    }
+                }
+            }
+            add_to_bins shapes $layer $x0 $y0 $x1 $y1 [list $x0 $y0 $x1 $y1 $width]
         }
     }
 }
