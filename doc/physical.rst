@@ -175,8 +175,10 @@ power.
   (north and south) or TopMetal2 (east and west). No other pad is tied to the
   core ring.
 * Straps: 4 um on TopMetal1 and TopMetal2, one pair every 75.6 um. One strap of
-  each layer starts 1 um inside the notch, so the ring's legs beside the notch
-  fall clear of every strap. Straps cut by the notch are joined to its legs.
+  each layer starts 0.5 um inside the notch, so the ring's legs beside the notch
+  fall clear of every strap, 5.3 um from the strap below or beside them (at
+  1 um they stood 4.8 um away, short of the 5 um that TM2.bR recommends).
+  Straps cut by the notch are joined to its legs.
 * Rails: Metal1 follow-pins, joined to every TopMetal1 strap by via stacks.
 * SRAMs: Metal5 straps of 3 um, one pair every 20 um, cross the whole macro, so
   that its Metal4 pins (VDD! and VSS! at the pin edge, VDDARRAY! over the
@@ -273,8 +275,12 @@ blocks across each band, the east blocks for the link chains and the west
 blocks for the host chains. Within a block a chain runs in a serpentine of
 20 um strips, with the transmit-branch registers last. Where a chain changes
 clock branch, a lockup latch (``sg13g2_dllrq_1``, reset tied high) clocked by
-the launching branch holds the data for half a cycle, and no chain ends on a
-synchronizer's first stage. ``build/orizaba/scan/scan_chains.rpt`` lists each
+the launching branch holds the data for half a cycle. Each synchronizer's
+first stage is followed in its chain by its own second stage, wherever
+location had put that flop, so the first stage's output feeds no other flop
+in shift and no chain ends on it (25 pairs). In run 021 the host read
+pointer's first stage fed the next flop of its chain, which sign-off's
+crossing check failed. ``build/orizaba/scan/scan_chains.rpt`` lists each
 chain with its length, lockups and first and last flop.
 
 ================================ ===========================================
@@ -309,6 +315,24 @@ first routed pass the pins had been brought within 0.25 ns on placement
 parasitics, and replay bank 3's ``A_CLK`` arrived 0.92 ns after its read
 registers' clock once routed.
 
+Three repairs follow the tree builder.
+
+* A register more than 200 um from its clock driver moves to the nearest
+  clock net of its own tree with fewer than eight sinks. The builder had hung
+  a replay read register on a branch buffer 770 um away, which gave 1.7 ns of
+  clock slew once routed, and receive FIFO registers on branch buffers 200 um
+  away (32 registers moved in run 024).
+* In scan the receive domains take ``core_clk`` through their test clock
+  muxes, which the builder hangs on leaves of its macro tree. Behind the
+  receive tree that put the receive port registers 2.4 ns after the core
+  registers' mean at the slow corner, where 1.5 ns is allowed. Each receive
+  mux now takes ``core_clk`` from the nearest second-level buffer of the
+  register tree, about 1.8 ns after the pad; on run 022's tree this brought
+  the receive port registers within 0.3 ns of the mean.
+* A receive port register (capture register, or a chain head that takes a
+  receive pin as its scan input) more than 0.25 ns ahead of the latest of its
+  interface gets delay cells on its clock pin (one in run 024).
+
 The constraints are then read again with ``clock_tree_built`` set, which
 propagates every clock. Repair runs one mode at one corner per session, since
 with several corners loaded a divided clock gets the slow corner's latency up
@@ -319,7 +343,11 @@ at the fast corner, the scan mode at slow (slew, setup of the reset bypass,
 hold of the shift paths) and fast, the BIST mode at slow and fast, and last
 the functional mode's setup at slow again. In the first pass every mode met
 setup and hold after these sessions on placement parasitics (worst +0.027 ns,
-hold of the scan mode at the slow corner).
+hold of the scan mode at the slow corner). Setup repair can string a dozen
+``rebuffer`` cells one after another on a path and then give up on it; chains
+of three or more are removed before every setup repair (79 cells on a host
+read path after run 024's placement, which took its slack from -1.77 ns to
+-0.35 ns before any other repair).
 
 A falling data bit left its pin 0.33 ns before the rising forwarded clock at
 the fast corner, because the 16 mA pad rises slower than it falls. Each
@@ -341,17 +369,25 @@ slows detailed routing most. Before it, the stage
   every gate that an SRAM output drives, since the SRAM's abstract carries no
   antenna values.
 
-After global routing, timing is repaired at the slow corner on the global
-routes' parasitics, the moved nets are routed again, and antennas are repaired
-with diodes. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
+After global routing, timing is repaired on the global routes' parasitics
+with the slow and fast corners loaded, setup at the slow and hold at the
+fast, since the routed database goes to sign-off without a later hold repair
+(run 021 missed hold by 0.85 ns at the fast corner once routed). The moved
+nets are routed again, and antennas are repaired with diodes down to 70% of
+the limit: at 90% two nets still read 212 and 235 against 200 in sign-off. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
 can break M1.b) are placed before detailed routing on Metal1 to Metal5.
 
 The final stage can run ECO rounds on the routed database (``eco_repair.tcl``,
-one mode at one corner each on extracted parasitics), which route again the
-nets of every cell that the round added, resized or moved, then writes the
-final database, its DEF and netlist, and times it one corner per session. The
-list of rounds is empty for now: the first round's detailed route stopped on
-non-orthogonal Metal2 wires at the SRAM pins (``DRT-1010``).
+one mode at one corner each on extracted parasitics reduced to one model a
+net), then writes the final database, its DEF and netlist, and times it one
+corner per session. A round destroys every signal wire and routes the design
+again from a new global route. Rerouting only the nets of changed cells
+failed twice: the router's pin patches at the off-grid SRAM and pad pins
+read back as non-orthogonal wires (``DRT-1010``), and with those nets
+destroyed too, the router took guides for every net and laid new wires over
+the kept ones (739,196 violations). Repair itself is slow on extracted
+parasitics (about 100 hold buffers in 20 minutes), and the list of rounds is
+empty in the runs so far.
 
 GDS
 ---
@@ -368,8 +404,15 @@ and stays 5 um inside the seal ring. Activ fill squares of 4.6 x 4.8 um, each
 with a GatPoly bar, keep 1.1 um from every cell with front-end layers and
 11.2 um from the pad openings. Metal1 to Metal5 are filled to 45% in each
 100 um bin on a 5 um pitch, with nothing under the bond pads or on the layers
-that an SRAM draws itself. TopMetal1 and TopMetal2 get 5 x 10 um plates. The
-whole fill takes about eight minutes at eight threads.
+that an SRAM draws itself. TopMetal1 and TopMetal2 get 5 x 10 um plates.
+``fill.py`` works out the density deck's own 800 um windows from its 100 um
+bins. In a window that this leaves under 28%, bins under 45% get a denser
+metal fill (pieces at least 1 um wide, at most 5 um long, 0.42 um apart), and
+a denser Activ cell replaces the large one. On run 021's layout this cleared
+every Metal2, Metal4 and Metal5 window and three of the four Metal3 windows;
+the window from (1200, 1200) to (2000, 2000) um stayed at 23.7% Metal3 and
+20.9% Activ, since those rows ran up to the notch. The whole fill takes about
+seven minutes at three threads.
 
 A density window that holds part of the notch needs more Activ in its rest
 than the rows give (about 35%). On a streamed test layout the window from

@@ -363,6 +363,19 @@ activation energy of 0.9 eV, the upper end for aluminium-copper lines, which
 gives half the 105 C figure. The currents are the drop analysis's at the
 typical corner.
 
+A segment is judged on the width of the conductor that carries its current.
+Rectangles of one layer that overlap or meet end to end with the same extent
+across are joined first: the pad ring's supply bus is drawn as one rectangle
+per pad and filler cell, some 1 um long, and a supply pad's 3 um landing strip
+continues its 70 um bond pad. A standard cell's supply finger that lies on
+its rail takes the rail's width, because the drop analysis strings the rail's
+nodes through the finger (the finger's own current, 0.023 mA at most, is well
+under its limit). On run 021 these rules took the check from 379 segments
+over (worst 3.35) to 86 (worst 2.83), all on four Metal1 rails under clumps of
+eighth-level clock buffers, each rail fed only from strap via stacks 75.6 um
+apart. The bad input with one segment at 1 A must give a worst ratio of 100 or
+more, which the real layout cannot reach.
+
 ``routing_layers`` stands in for the sign-off's top-layer rule, which counts
 each signal port's pin on its bond pad (drawn by the kit on TopMetal2) as a net
 above Metal5. Segment widths come from the database, since the current file
