@@ -185,9 +185,11 @@ judge [expr {[llength $wrong] == 0 && $signal_pads == 47}] pad_sides \
 
 # SRAM ORIENTATION
 # Replay banks 0 and 2 face up (MX) with 1 and 3 facing down onto them; receive bank 0 sits at the north
-# edge facing down onto bank 1. All stand against the core's west edge, bank 0 of each kind at its edge,
-# where the floorplan may leave less than one track pitch to put the pins on the routing grid.
+# edge facing down onto bank 1. All stand in one column in the west, at most 60 um from the core's west
+# edge (the floorplan leaves a routing corridor there), bank 0 of each kind at its edge, where the
+# floorplan may leave less than one track pitch to put the pins on the routing grid.
 set track_pitch [expr {round(0.42 * $dbu)}]
+set column_x 
 set planned_orient {replay_bank0 MX replay_bank1 R0 replay_bank2 MX replay_bank3 R0 receive_bank0 R0 receive_bank1 MX}
 set wrong {}
 set found 0
@@ -200,7 +202,9 @@ foreach inst [$block getInsts] {
     incr found
     lassign [box_of $inst] x0 y0 x1 y1
     if {[$inst getOrient] ne [dict get $planned_orient $bank]} { lappend wrong "$bank [$inst getOrient]" }
-    if {$x0 != $core_x0} { lappend wrong "$bank off the west edge" }
+    if {$column_x eq ""} { set column_x $x0 }
+    if {$x0 != $column_x} { lappend wrong "$bank out of the column" }
+    if {$x0 - $core_x0 > 60 * $dbu} { lappend wrong "$bank off the west edge" }
     if {$bank eq "replay_bank0" && $y0 - $core_y0 >= $track_pitch} { lappend wrong "$bank off the south edge" }
     if {$bank eq "receive_bank0" && $core_y1 - $y1 >= $track_pitch} { lappend wrong "$bank off the north edge" }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} { lappend wrong "$bank not fixed" }

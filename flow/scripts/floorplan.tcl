@@ -180,20 +180,48 @@ proc place_sram {inst x y orient direction} {
     return $y
 }
 
-set y [place_sram [sram {replay_bank0\M}] $core_x0 $core_y0 MX 1]
+# WEST CORRIDOR
+# The column stands a corridor's width east of the core's west edge. About 250 nets run between the replay
+# channels and the receive region north of receive bank 1, and with the column flush with the edge the only
+# way round it was the corridor east of its end: run 024 overflowed at global routing across replay banks
+# 2 and 3 (446 gcells without capacity) and in the west pad ring (450), where nets went round its west end.
+# With a corridor of 50.4 um, run 025 overflowed in 4 gcells, none without capacity.
+set corridor [snap 50.4 $site_width]
+set column_x [expr {$core_x0 + $corridor}]
+
+set y [place_sram [sram {replay_bank0\M}] $column_x $core_y0 MX 1]
 set y [expr {$y + $macro_height + $replay_low_channel}]
-set y [place_sram [sram {replay_bank1\M}] $core_x0 $y R0 1]
+set y [place_sram [sram {replay_bank1\M}] $column_x $y R0 1]
 set y [expr {$y + $macro_height + 2 * $halo}]
-set y [place_sram [sram {replay_bank2\M}] $core_x0 $y MX 1]
+set y [place_sram [sram {replay_bank2\M}] $column_x $y MX 1]
 set y [expr {$y + $macro_height + $replay_high_channel}]
-set y [place_sram [sram {replay_bank3\M}] $core_x0 $y R0 1]
+set y [place_sram [sram {replay_bank3\M}] $column_x $y R0 1]
 set replay_top [expr {$y + $macro_height}]
-set receive_bottom [place_sram [sram {receive_bank1\M}] $core_x0 [expr {$replay_top + 2 * $halo}] MX 1]
-set y [place_sram [sram {receive_bank0\M}] $core_x0 [expr {$core_y1 - $macro_height}] R0 -1]
+set receive_bottom [place_sram [sram {receive_bank1\M}] $column_x [expr {$replay_top + 2 * $halo}] MX 1]
+set y [place_sram [sram {receive_bank0\M}] $column_x [expr {$core_y1 - $macro_height}] R0 -1]
 stop_if {$y - $receive_bottom - $macro_height < $receive_channel} "the receive channel is [expr {$y - $receive_bottom - $macro_height}] um, below its $receive_channel um"
 
 # Rows are cut under each SRAM and its halo, which leaves none between the backs of banks 1 and 2.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The corridor has no rows from the south edge to receive bank 1's halo, so that its tracks stay free for
+# the nets that go round the column.
+set corridor_top [expr {$receive_bottom + $macro_height + $halo}]
+set corridor_site [[lindex [$block getRows] 0] getSite]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round($column_x * $dbu) || [$box yMax] > round($corridor_top * $dbu)} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] x y
+    set sites [expr {([$box xMax] - round($column_x * $dbu)) / [$corridor_site getWidth]}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $corridor_site [expr {round($column_x * $dbu)}] $y $orient HORIZONTAL $sites \
+            [$corridor_site getWidth]
+    }
+}
+record [format "west corridor %.2f um wide without rows up to y %.2f" $corridor $corridor_top]
 
 # FILL BAND AT THE NOTCH
 # Rows stop a band short of the notch along both its inner edges. A density window that holds part of the
@@ -232,7 +260,7 @@ foreach lane {0 1 2} {
 }
 stop_if {[llength $members(0)] == 0} "no instance of u_lane0 found"
 set lane_side [expr {ceil(sqrt([tcl::mathfunc::max {*}$lane_area] / $lane_density) / $row_height) * $row_height}]
-set lane_x [snap [expr {$core_x0 + $macro_width + $halo + 40.0}] $site_width]
+set lane_x [snap [expr {$column_x + $macro_width + $halo + 40.0}] $site_width]
 set lane_centres [list \
     [expr {$core_y0 + $macro_height + $replay_low_channel / 2}] \
     [expr {$core_y0 + 2 * $macro_height + $replay_low_channel + $halo}] \
