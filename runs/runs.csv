@@ -14,3 +14,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 022,2026-12-21,5e54493 (pass 2 build),global route,-5.060,n/a,-2.630,1347,n/a,n/a,pin-register fences at 35% density; 1261 overflow without capacity over replay banks 2 and 3 and 86 on tracks; WNS and hold before repair; stopped in repair
 023a,2026-12-21,4d7acab + flow changes (uncommitted),global route,-7.110,-1239.2,-1.761,1952,n/a,1451296,replay pin-register fences and the replay consumer fence; 1686 overflow without capacity and 266 on tracks; before repair; stopped
 023b,2026-12-21,4d7acab + flow changes (uncommitted),global route,-4.522,-2958.5,-3.310,1928,n/a,1446133,replay consumer fence alone; 1771 overflow without capacity and 157 on tracks; before repair; stopped
+024,2026-12-21,554dd33,global route,-2.309,-734.5,-1.998,1025,n/a,1437815,column flush with the west edge; 896 overflow without capacity (450 in the west pad ring) and 129 on tracks; before repair; stopped in the two-corner hold repair after 70 min

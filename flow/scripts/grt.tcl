@@ -85,6 +85,10 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 remove_rebuffer_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# On global-route parasitics every hold buffer started a new global route of its nets with congestion
+# iterations (FastRouteCore::run under RepairHold::makeHoldDelay), and the fast corner's 705 endpoints
+# had not finished in 70 minutes. Hold is repaired on placement estimates, which understate the wires.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
