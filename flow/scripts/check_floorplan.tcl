@@ -189,7 +189,7 @@ judge [expr {[llength $wrong] == 0 && $signal_pads == 47}] pad_sides \
 # edge (the floorplan leaves a routing corridor there), bank 0 of each kind at its edge, where the
 # floorplan may leave less than one track pitch to put the pins on the routing grid.
 set track_pitch [expr {round(0.42 * $dbu)}]
-set column_x 
+set column_x ""
 set planned_orient {replay_bank0 MX replay_bank1 R0 replay_bank2 MX replay_bank3 R0 receive_bank0 R0 receive_bank1 MX}
 set wrong {}
 set found 0

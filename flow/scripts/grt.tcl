@@ -88,11 +88,12 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # On global-route parasitics every hold buffer started a new global route of its nets with congestion
 # iterations (FastRouteCore::run under RepairHold::makeHoldDelay), and the fast corner's 705 endpoints
 # had not finished in 70 minutes. Hold is repaired on placement estimates, which understate the wires.
+# The incremental route does not know the nets of those buffers, and legalizing under it crashed in
+# GlobalRouter::addDirtyNet, so the design is routed globally again instead.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
