@@ -10,23 +10,25 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 021: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
+![Routed chip of run 025: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
-The picture is the routed GDS of run 021, drawn by `flow/scripts/layout_picture.py`.
+The picture is the routed GDS of run 025, drawn by `flow/scripts/layout_picture.py`.
 Its global-route congestion is in `doc/orizaba_congestion.png`
-(`flow/scripts/congestion_picture.py`) and its VSS drop, fed from one pad, in
-`doc/orizaba_ir_vss.png` (`flow/scripts/ir_picture.py`); run 022's congestion
-is in `doc/orizaba_congestion_fences.png`.
+(`flow/scripts/congestion_picture.py`), and that of run 024, with the SRAM
+column flush with the core's west edge, in `doc/orizaba_congestion_flush.png`.
+Run 021's VSS drop, fed from one pad, is in `doc/orizaba_ir_vss.png`
+(`flow/scripts/ir_picture.py`), and run 022's congestion in
+`doc/orizaba_congestion_fences.png`.
 
-**Status: not signed off.** The first pass has gone from RTL to a sealed and
-filled GDS (run 021), and the whole sign-off has run on it. LVS, gate-level
-simulation, equivalence, the bench, coverage, mutants, power and the netlist
-simulations pass. Timing does not close: setup misses by 3.96 ns at the slow
-corner and hold by up to 2.45 ns, because the read registers of one replay
-bank were placed behind another bank and the BIST compare spanned all six
-banks. The fixes are in the RTL and the flow; their second pass reached global
-routing (run 022) with a new overflow across the upper replay pair and was
-stopped. Every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The third pass (run 025) went from the frozen RTL
+to a sealed and filled GDS with no global-route overflow outside four gcells
+and no router violation. The sign-off ran on it without DRC, and LVS ran on
+its own. Scan, crossings, antennas, IR drop, port skew, power, equivalence,
+gate-level simulation, the bench, coverage and mutants pass. Timing does
+not close: setup misses by 2.31 ns at the slow corner on the replay write
+data path and hold by up to 0.40 ns at SRAM data inputs; no ECO round ran.
+Every miss stands in `signoff/pending` with its figure and cause. The last
+whole sign-off, with DRC and `runs/signoff.csv` recorded, is that of run 021.
 
 ## RTL freeze
 
@@ -37,37 +39,39 @@ commit. At freeze the synthesized netlist has 37,134 logic cells and
 746,816 um2 of cells with their scan flops; with the six SRAMs
 (559,083 um2) and 52% over the L this gives an L of 2,514,167 um2 in a
 1681.0 x 1682.1 um box and a 2421 x 2421 um die, which the core sets
-(run 022's floorplan). The routed figures below are those of run 021, built
-from the RTL before the freeze (37,183 logic cells, 746,787 um2).
+(run 022's floorplan). The routed figures below are those of run 025 on the
+frozen RTL unless a row names run 021, which was built from the RTL before the
+freeze (37,183 logic cells, 746,787 um2).
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 021 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 021 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 021 |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 021 |
-| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,183 at W = 16 | synthesis, run 021 |
-| cell area at freeze (synthesized, scan flops) | | 746,787 um2 | floorplan, run 021 |
-| final cell area (all cells but fill) | | 902,430 um2, 55,552 cells | own check `utilization`, run 021 |
-| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 021 |
-| utilization over the L | 52% | 51.9% of synthesized cells and SRAMs; 58.1% with the final cells | own check `utilization`, run 021 |
-| core (L), die | set at RTL freeze | L of 2,514,167 um2 in a 1681.0 x 1682.1 um box, notch 560.2 x 559.4 um; die 2421 x 2421 um | run 021 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | -3.96 ns, 857 endpoints (`bist_fail`, replay bank 3 reads) | sign-off, run 021 |
-| hold, every corner | WNS >= 0 | -1.09 ns func slow, -0.76 ns func fast, -2.45 ns scan slow | sign-off, run 021 |
-| scan chains | 16, by location | 16 chains of 405 to 416 flops, 20 lockup latches; shift simulation passes on the final netlist | own check `netlist_scan`, run 021 |
-| memory BIST on the final netlist | passes | 2,570 cycles, alarm low | own check `netlist_bist`, run 021 |
-| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 021 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 021 |
-| global route overflow | 0 | 87 (62 on tracks) | run 021 |
-| detailed route violations | 0 | 0 | run 021 |
-| power at the workload | | 111.3 mW (pads 40.1 mW) | sign-off, run 021 with ten feed pads |
-| static IR drop per core rail | 1.6% at the workload | VSS 1.67% and VDD 1.51%, each fed from one pad; 0.72% with all ten core pads | sign-off, run 021 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 3.35 at pad pin landings and Metal1 cell pins | own check, run 021 |
-| LVS | clean | clean | sign-off, run 021 |
-| DRC | clean, no waiver | 14 density windows under the 25% minimum (Activ 1, Metal2 to Metal5 13) and one recommended TopMetal2 spacing at the notch's ring legs | sign-off, run 021 |
-| antennas | clean | 2 nets at ratios 212 and 235 of 200 | sign-off, run 021 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 025 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 025 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 025 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 025 |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,134 at W = 16 | synthesis, run 025 |
+| cell area at freeze (synthesized, scan flops) | | 746,816 um2 | floorplan, run 025 |
+| final cell area (all cells but fill) | | 893,265 um2, 55,079 cells | own check `utilization`, run 025 |
+| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 025 |
+| utilization over the L | 52% | 51.9% of synthesized cells and SRAMs; 57.8% with the final cells | own check `utilization`, run 025 |
+| core (L), die | set at RTL freeze | L of 2,514,167 um2 in a 1681.0 x 1682.1 um box, notch 560.2 x 559.4 um; die 2421 x 2421 um | run 025 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | -2.31 ns, 956 endpoints (replay write data select) | sign-off, run 025 |
+| hold, every corner | WNS >= 0 | -0.40 ns slow, -0.17 ns fast (SRAM data inputs); -0.20 ns at `host_tx_data[4]`, fast | sign-off, run 025 |
+| scan chains | 16, by location | 16 chains of 406 to 417 flops, 19 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 025 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 025 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 025 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 025 |
+| global route overflow | 0 | 4 on tracks, none without capacity | run 025 |
+| detailed route violations | 0 | 0 | run 025 |
+| power at the workload | | 109.0 mW (pads 40.0 mW) | sign-off, run 025 |
+| static IR drop per core rail | 1.6% at the workload | VSS 0.59%, VDD 0.51%, fed from the ten core pads | sign-off, run 025 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.18, 10 Metal1 rail segments | own check, run 025 |
+| LVS | clean | see `runs/025-west-corridor.rst` | sign-off, run 025 |
+| DRC | clean, no waiver | not judged on run 025; run 021 had 14 density windows under the 25% minimum and one recommended TopMetal2 spacing, both since addressed in the flow | sign-off, run 021 |
+| antennas | clean | clean | sign-off, run 025 |
+| clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner; clock slew 290 ps at four lockup latch gates (150 ps allowed) | sign-off, run 025 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
@@ -113,21 +117,22 @@ thread count (default 4).
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. The main ones:
 
-* Setup and hold in every mode, slew, capacitance and clock slew, from the
-  placement of replay bank 3's read registers, the one-cycle BIST compare,
-  the SRAM clock pins brought too late on placement parasitics, and no
-  repair at the fast corner after global routing.
-* The ECO stage on the routed database stopped in its detailed route
-  (`DRT-1010`, non-orthogonal wires at SRAM pins), so no ECO ran.
-* Density windows (the Activ window at the notch, metal windows over the
-  routing) and the kit's recommended pad-exit rule at every bond pad.
+* Setup at the slow corner on the replay write data path, whose select fans
+  out through a weak buffer tree into registers in the replay channels, and
+  hold at SRAM data inputs and one host transmit pin.
+* No ECO round ran on the routed database. A round now repairs on reduced
+  extracted parasitics and routes the whole design again; tried on run 021's
+  database, its hold repair took about 40 minutes and the route reached one
+  violation, where it stayed.
+* Slew at the constant `test_mode` net and at SRAM data inputs, capacitance
+  at two voted-state outputs, and clock slew at four lockup latch gates.
+* DRC was not run on run 025. `fill.py` now estimates every density window
+  at 25% or more; run 021 had 14 windows under the minimum.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
-  fault of the check (a `tool:` row in `signoff/pending`), and our own check
-  `routing_layers`, which reads the routed DEF, stands in for it.
-* Electromigration, judged by our own check against derated limits.
+  fault of the check (a `tool:` row in `signoff/pending`, tried again with
+  signoff 1.6d), and our own check `routing_layers`, which reads the routed
+  DEF, stands in for it.
+* Electromigration on Metal1 rails, judged by our own check against derated
+  limits.
 * The locked scrub-pass goal is the limit at decoder width 32.
-
-The second pass (run 022) carries the RTL and flow fixes and overflowed
-across replay banks 2 and 3 at global routing; it is the starting point of
-the next pass.
