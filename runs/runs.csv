@@ -16,3 +16,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 023b,2026-12-21,4d7acab + flow changes (uncommitted),global route,-4.522,-2958.5,-3.310,1928,n/a,1446133,replay consumer fence alone; 1771 overflow without capacity and 157 on tracks; before repair; stopped
 024,2026-12-21,554dd33,global route,-2.309,-734.5,-1.998,1025,n/a,1437815,column flush with the west edge; 896 overflow without capacity (450 in the west pad ring) and 129 on tracks; before repair; stopped in the two-corner hold repair after 70 min
 025,2026-12-21,1aac1ce (column 50.4 um from the west edge),GDS,-1.661,-263.5,-0.301,4,0,1452349,west corridor; overflow 4 on tracks and none without capacity; router 0 violations; extracted timing slow setup and hold shown; fast hold -0.217; no ECO round
+026,2026-12-21,554dd33 eco_repair.tcl on run 021's route,ECO probe,n/a,n/a,n/a,n/a,1,n/a,one functional round at the fast corner; hold repair on reduced extracted parasitics added 1101 cells; full reroute 14478 to 1 violation; stopped at iteration 60

@@ -122,8 +122,8 @@ without a colon. The main ones:
   hold at SRAM data inputs and one host transmit pin.
 * No ECO round ran on the routed database. A round now repairs on reduced
   extracted parasitics and routes the whole design again; tried on run 021's
-  database, its hold repair took about 40 minutes and the route reached one
-  violation, where it stayed.
+  database, its route reached one violation and stayed there for 45
+  iterations (`runs/026-eco-reroute-probe.rst`).
 * Slew at the constant `test_mode` net and at SRAM data inputs, capacitance
   at two voted-state outputs, and clock slew at four lockup latch gates.
 * DRC was not run on run 025. `fill.py` now estimates every density window
