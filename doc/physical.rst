@@ -143,6 +143,14 @@ channels in every placement, and the only way round the column is the
 corridor east of its end, which the fences filled. The corridor is kept free
 of fences other than the voted lanes.
 
+Without fences the column still overflowed in run 024 (896 gcells without
+capacity): half of it in the west pad ring, where nets went round the
+column's west end, and half in stripes over replay banks 2 and 3. The column
+therefore stands 50.4 um east of the core's west edge, and that corridor has
+no rows from the south edge up to receive bank 1's halo, so that its tracks
+carry the nets that go round the column. Run 025 overflowed in four gcells
+on tracks, none without capacity.
+
 Voted lanes
 -----------
 
@@ -424,32 +432,30 @@ before that band.
 Status of the flow
 ------------------
 
-The first pass (run 021) ran every stage at 8 threads on the RTL before
-freeze, with the final stage run by hand from ``final.tcl`` and the GDS
-commands, since the RTL of the freeze was committed while it ran. The second
-pass (run 022) carries the floorplan, clock and RTL fixes that the first called
-for and was stopped at global routing.
+The third pass (run 025) ran every stage from the frozen RTL at six threads
+through ``make gds``, with the west corridor, and no ECO round. The first
+pass (run 021) was built from the RTL before freeze, and runs 022 to 024
+stopped at global routing.
 
 =========================================== ===========================================
-figure (run 021)                            value
+figure (run 025)                            value
 =========================================== ===========================================
-scan chains                                 16 chains of 405 to 416 flops, 20 lockup
-                                            latches
+scan chains                                 16 chains of 406 to 417 flops, 19 lockup
+                                            latches, 25 synchronizer pairs
 after the tree, every mode, slow and fast   setup and hold met on placement parasitics,
-                                            worst +0.027 ns (scan hold at slow)
-global route overflow                       87 (25 without capacity, 62 on tracks), at
-                                            the upper replay channel's mouth
-setup WNS / TNS on global routes            -2.162 ns / -14.8 ns after repair (from
-                                            -2.697 ns / -594.7 ns)
-detailed route                              0 violations after 13 iterations, 4.62 m
-                                            of signal wire, 403,405 vias
-timing on extracted parasitics              setup -3.274 ns at slow; hold -0.979 ns at
-                                            slow and -0.849 ns at fast
-sign-off, slack                             setup -3.96 ns, 857 endpoints; hold down
-                                            to -2.45 ns (scan, slow)
+                                            worst +0.02 ns
+global route overflow                       4 on tracks (Metal5, in the corridor), none
+                                            without capacity
+setup WNS / TNS on global routes            -0.629 ns / -81.2 ns after repair
+detailed route                              0 violations, 4.34 m of signal wire,
+                                            397,662 vias; no antenna violation
+timing on extracted parasitics              setup -1.661 ns at slow; hold -0.301 ns at
+                                            slow and -0.217 ns at fast
+sign-off, slack                             setup -2.31 ns, 956 endpoints; hold down
+                                            to -0.40 ns (slow)
 =========================================== ===========================================
 
-The causes and the fixes are in the records of runs 021 and 022.
+The causes and what follows are in the records of runs 024 to 026.
 
 Floorplan check
 ---------------
