@@ -115,3 +115,9 @@ power                                       111.3 mW                109.0 mW
 Our own checks on this run all pass but electromigration: worst 1.18 of the
 derated limit on 10 Metal1 rail segments (run 021: 3.35 on 379 segments,
 2.83 on 86 with the width rules of this pass).
+
+The kit's density deck (``density.drc``), run on its own on this run's GDS
+at two threads in 24 minutes, broke no rule: every 800 um window stayed at
+25% or more, and over the die Activ reached 39.1%, GatPoly 16.8%, Metal1
+42.5%, Metal2 42.3%, Metal3 48.8%, Metal4 47.5%, Metal5 50.0%, TopMetal1
+46.0% and TopMetal2 42.1%. ``fill.py`` took 274 s at six threads.

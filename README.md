@@ -69,7 +69,7 @@ freeze (37,183 logic cells, 746,787 um2).
 | static IR drop per core rail | 1.6% at the workload | VSS 0.59%, VDD 0.51%, fed from the ten core pads | sign-off, run 025 |
 | electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.18, 10 Metal1 rail segments | own check, run 025 |
 | LVS | clean | see `runs/025-west-corridor.rst` | sign-off, run 025 |
-| DRC | clean, no waiver | not judged on run 025; run 021 had 14 density windows under the 25% minimum and one recommended TopMetal2 spacing, both since addressed in the flow | sign-off, run 021 |
+| DRC | clean, no waiver | not judged by the sign-off on run 025, whose GDS passes the kit's density deck run on its own; run 021 had 14 density windows under the 25% minimum and one recommended TopMetal2 spacing | sign-off, run 021; kit density deck, run 025 |
 | antennas | clean | clean | sign-off, run 025 |
 | clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner; clock slew 290 ps at four lockup latch gates (150 ps allowed) | sign-off, run 025 |
 
@@ -126,8 +126,9 @@ without a colon. The main ones:
   iterations (`runs/026-eco-reroute-probe.rst`).
 * Slew at the constant `test_mode` net and at SRAM data inputs, capacitance
   at two voted-state outputs, and clock slew at four lockup latch gates.
-* DRC was not run on run 025. `fill.py` now estimates every density window
-  at 25% or more; run 021 had 14 windows under the minimum.
+* The sign-off's DRC was not run on run 025. The kit's density deck, run on
+  its own on that GDS, breaks no rule; run 021 had 14 windows under the
+  minimum.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
