@@ -419,8 +419,9 @@ metal fill (pieces at least 1 um wide, at most 5 um long, 0.42 um apart), and
 a denser Activ cell replaces the large one. On run 021's layout this cleared
 every Metal2, Metal4 and Metal5 window and three of the four Metal3 windows;
 the window from (1200, 1200) to (2000, 2000) um stayed at 23.7% Metal3 and
-20.9% Activ, since those rows ran up to the notch. The whole fill takes about
-seven minutes at three threads.
+20.9% Activ, since those rows ran up to the notch. On run 025, with the band,
+the kit's density deck found every window at 25% or more. The whole fill
+takes about five minutes at six threads.
 
 A density window that holds part of the notch needs more Activ in its rest
 than the rows give (about 35%). On a streamed test layout the window from
