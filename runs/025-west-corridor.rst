@@ -112,6 +112,9 @@ IR drop VSS / VDD                           1.67% / 1.51% (one pad) 0.59% / 0.51
 power                                       111.3 mW                109.0 mW
 =========================================== ======================= =======================
 
+LVS, in its own run at two jobs, passed all 24 items in 28 minutes, with the
+SRAMs, pads and bond pads as black boxes.
+
 Our own checks on this run all pass but electromigration: worst 1.18 of the
 derated limit on 10 Metal1 rail segments (run 021: 3.35 on 379 segments,
 2.83 on 86 with the width rules of this pass).

@@ -23,8 +23,8 @@ Run 021's VSS drop, fed from one pad, is in `doc/orizaba_ir_vss.png`
 **Status: not signed off.** The third pass (run 025) went from the frozen RTL
 to a sealed and filled GDS with no global-route overflow outside four gcells
 and no router violation. The sign-off ran on it without DRC, and LVS ran on
-its own. Scan, crossings, antennas, IR drop, port skew, power, equivalence,
-gate-level simulation, the bench, coverage and mutants pass. Timing does
+its own. LVS, scan, crossings, antennas, IR drop, port skew, power,
+equivalence, gate-level simulation, the bench, coverage and mutants pass. Timing does
 not close: setup misses by 2.31 ns at the slow corner on the replay write
 data path and hold by up to 0.40 ns at SRAM data inputs; no ECO round ran.
 Every miss stands in `signoff/pending` with its figure and cause. The last
@@ -68,7 +68,7 @@ freeze (37,183 logic cells, 746,787 um2).
 | power at the workload | | 109.0 mW (pads 40.0 mW) | sign-off, run 025 |
 | static IR drop per core rail | 1.6% at the workload | VSS 0.59%, VDD 0.51%, fed from the ten core pads | sign-off, run 025 |
 | electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.18, 10 Metal1 rail segments | own check, run 025 |
-| LVS | clean | see `runs/025-west-corridor.rst` | sign-off, run 025 |
+| LVS | clean | clean (24 of 24 items; SRAMs, pads and bond pads as black boxes) | sign-off, run 025 |
 | DRC | clean, no waiver | not judged by the sign-off on run 025, whose GDS passes the kit's density deck run on its own; run 021 had 14 density windows under the 25% minimum and one recommended TopMetal2 spacing | sign-off, run 021; kit density deck, run 025 |
 | antennas | clean | clean | sign-off, run 025 |
 | clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner; clock slew 290 ps at four lockup latch gates (150 ps allowed) | sign-off, run 025 |
