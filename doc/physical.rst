@@ -358,7 +358,16 @@ run 027 they stood at the pin without the buffer, and one leaf drove 0.339 pF
 of wire to four clock pins: ``A_CLK`` arrived 0.8 ns later on global routes
 than placement had estimated.
 
-Three repairs follow the tree builder.
+Repairs follow the tree builder.
+
+* The ``core_clk`` pad drove the wire to both root buffers alone: in run 029
+  580 fF (512 fF allowed) with 1.64 ns of slew at the slow corner (1.2 ns
+  allowed), and 1.21 ns through the register tree's root buffer. The pad
+  stands south of the SRAM column, which no signal crosses, so the wire runs
+  round the column's east end. Two ``sg13g2_buf_16`` now split it, one at the
+  placeable point nearest the pad and one nearest halfway from there to the
+  root buffers, each reached from the one before by an L-shaped path that
+  crosses no SRAM and no routing blockage.
 
 * A register more than 200 um from its clock driver moves to the nearest
   clock net of its own tree with fewer than eight sinks. The builder had hung
@@ -385,6 +394,16 @@ Three repairs follow the tree builder.
   stays beside the flop that it feeds: moved, the latches ahead of the
   transmit port registers gave a half-cycle path into the port registers'
   scan inputs (-1.26 ns on global routes in run 027).
+
+Each voted copy register drives the voters of all three lanes, whose fences
+stand 49 um apart, so a copy's output runs up to 400 um to the farthest lane.
+Repair did not buffer these nets (``RSZ-0075``, ``makeBufferedNet failed``,
+on the copy registers in run 029), and there ``copy2[6]`` drove 0.42 pF with
+1.35 ns of slew into the worst setup path at sign-off (-0.92 ns). Each copy
+output now gets one ``sg13g2_buf_4`` for each other lane, in its own lane's
+fence beside the register, which drives that lane's loads alone (431 buffers
+in run 030). A buffer serves one copy only, so an upset in it is an upset of
+that copy, which the other two outvote.
 
 The constraints are then read again with ``clock_tree_built`` set, which
 propagates every clock. Repair runs one mode at one corner per session, since
@@ -425,8 +444,17 @@ Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, since a crowded Metal2
 slows detailed routing most. Before it, the stage
 
 * puts an ``sg13g2_antennanp`` diode beside every SRAM input pin and beside
-  every gate that an SRAM output drives, since the SRAM's abstract carries no
-  antenna values.
+  every gate that an SRAM output drives. They were added in the belief that
+  the SRAM's abstract carries no antenna values; its LEF does give them (a
+  gate area of 0.20 um2 on Metal2 at each input, a diffusion area at each
+  output). The diodes stay, since every routed run so far was built with
+  them, and can be taken out once a run without them is judged;
+* blocks Metal5 for signals over every SRAM's outline. An SRAM blocks Metal1
+  to Metal4 over its whole outline, and its macro grid draws Metal5 VDD and
+  VSS stripes across it, so a net can cross a bank north to south only with
+  a wrong-way Metal5 segment over a stripe. Global routing let nets do so,
+  and the router left one such short with VDD or VSS over replay bank 3 in
+  runs 028 and 029. Nets now pass a bank round its ends.
 
 After global routing, slew and setup are repaired on the global routes'
 parasitics at the slow corner, and hold at the slow corner on placement
@@ -443,7 +471,18 @@ and took 21 of the 27 delay cells off the host transmit pads;
 on the new routes (``grt_route.tcl``): in run 028 the voted copies' outputs,
 which run between the lane regions, came out of the second route with up to
 1.6 ns of slew. Antennas are repaired with diodes down to 70% of
-the limit: at 90% two nets still read 212 and 235 against 200 in sign-off. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
+the limit: at 90% two nets still read 212 and 235 against 200 in sign-off.
+After detailed routing, and after each ECO route, antennas are checked and
+repaired in up to three rounds (``antennas.tcl``), each followed by a new
+detailed route, since a rerouted net can break the rule again (run 029 ended
+its ECO route with three nets over). A round does not legalize after the
+repair, which puts its diodes on legal sites and routes them globally: a
+diode moved off its spot leaves its route guide. In runs 028 and 029 a diode
+added in the last round, one row outside a lane's fence, was not reached by
+the router (an open in LVS), and that round had legalized after the repair.
+Joining such diodes to their gates' fences was tried first in run 030 and
+failed the placement check, since repair had put three diodes on sites
+outside the fences. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
 can break M1.b) are placed before detailed routing on Metal1 to Metal5.
 
 The final stage can run ECO rounds on the routed database (``eco_repair.tcl``,
@@ -459,7 +498,13 @@ parasitics (about 100 hold buffers in 20 minutes). In each round only new
 and resized cells move in legalization, every other cell being locked. A
 round whose steps include ``noroute`` leaves routing to the next round and
 takes the wires off every net that it touched, so that a hold round at the
-fast corner and a round at the slow corner share one full routing.
+fast corner and a round at the slow corner share one full routing. The
+default rounds (``ECO_ROUNDS`` in ``flow.mk``) repair the functional mode's
+hold at the fast corner, the scan mode's hold at the slow and at the fast
+corner, and then the functional mode's slew, setup and hold at the slow
+corner before the full route. Run 029 had no scan round and missed scan
+hold by 0.66 ns at the slow corner, from ``host_rx_data[4]`` to its capture
+register.
 
 GDS
 ---

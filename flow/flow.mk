@@ -34,8 +34,9 @@ CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/sc
 GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/grt_route.tcl \
 	flow/scripts/repair.tcl flow/scripts/rebuffer_chains.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
-ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl
+ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
 FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
+	flow/scripts/antennas.tcl \
 	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
 	$(CONSTRAINTS)
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
@@ -159,9 +160,11 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 
 # ECO rounds on the routed database, each in one mode at one or more corners (joined by +), on extracted
 # parasitics: for example func:slow:design+setup or func:fast:hold+noroute. Each round routes the whole
-# design again (eco_repair.tcl says why), unless its steps include noroute. The default, as in run 029:
-# hold at the fast corner, then electrical, setup and hold repair at the slow corner, then one full route.
-ECO_ROUNDS ?= func:fast:hold+noroute func:slow:design+setup+hold
+# design again (eco_repair.tcl says why), unless its steps include noroute. The default: hold at the fast
+# corner, then the scan mode's hold at the slow and fast corners, then electrical, setup and hold repair
+# at the slow corner, then one full route. Run 029 had no scan round and missed scan hold by 0.66 ns at
+# the slow corner, from host_rx_data[4] to its capture register.
+ECO_ROUNDS ?= func:fast:hold+noroute scan:slow:hold+noroute scan:fast:hold+noroute func:slow:design+setup+hold
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	previous=$(ROUTE_DB); \

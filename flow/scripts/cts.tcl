@@ -75,6 +75,95 @@ foreach net [$block getNets] {
 }
 puts "$strays stray clock sinks moved"
 
+# CORE CLOCK TRUNK
+# The tree builder starts at the core_clk pad's core output, and that pad drove the wire to both root
+# buffers alone: in run 029, 580 fF (512 allowed) with 1.64 ns of slew (1.2 allowed) at the slow corner,
+# and 1.21 ns through the register tree's root buffer. The pad stands south of the SRAM column, whose
+# banks no signal may cross, so the wire runs round the column's east end. Two buf_16 split it: one at
+# the placeable point nearest the pad, and one at the placeable point nearest halfway from there to the
+# root buffers, each reached from the one before by an L-shaped path that crosses no SRAM and no routing
+# blockage. A point is placeable when it lies on a row, 10 um clear of every SRAM, blockage and fence.
+# In the first try of run 030, without the path rule, the first buffer went to the channel north of
+# replay bank 0, 270 um from the pad as the crow flies but 1.2 mm round the bank.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] { lappend obstacles [$blockage getBBox] }
+set keepouts $obstacles
+foreach region [$block getRegions] { lappend keepouts {*}[$region getBoundaries] }
+# Whether a horizontal or vertical segment crosses an obstacle.
+proc segment_blocked {xa ya xb yb} {
+    global obstacles
+    set x0 [expr {min($xa, $xb)}]
+    set x1 [expr {max($xa, $xb)}]
+    set y0 [expr {min($ya, $yb)}]
+    set y1 [expr {max($ya, $yb)}]
+    foreach box $obstacles {
+        if {$x1 >= [$box xMin] && $x0 <= [$box xMax] && $y1 >= [$box yMin] && $y0 <= [$box yMax]} { return 1 }
+    }
+    return 0
+}
+proc path_clear {xa ya xb yb} {
+    expr {(![segment_blocked $xa $ya $xa $yb] && ![segment_blocked $xa $yb $xb $yb])
+        || (![segment_blocked $xa $ya $xb $ya] && ![segment_blocked $xb $ya $xb $yb])}
+}
+# The placeable point nearest (x, y) that an L-shaped path reaches from (from_x, from_y).
+proc nearest_placeable {x y from_x from_y} {
+    global block keepouts dbu
+    set clear [expr {10 * $dbu}]
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [$box yMin]
+        for {set row_x [$box xMin]} {$row_x < [$box xMax]} {incr row_x [expr {20 * $dbu}]} {
+            set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+            if {$distance >= $best_distance} continue
+            set free 1
+            foreach keepout $keepouts {
+                if {$row_x > [$keepout xMin] - $clear && $row_x < [$keepout xMax] + $clear
+                    && $row_y > [$keepout yMin] - $clear && $row_y < [$keepout yMax] + $clear} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free && [path_clear $from_x $from_y $row_x $row_y]} {
+                set best [list $row_x $row_y]
+                set best_distance $distance
+            }
+        }
+    }
+    stop_if {$best eq ""} "no placeable point reachable from ($from_x, $from_y)"
+    return $best
+}
+set pad_output [[$block findInst u_pad_core_clk] findITerm p2c]
+stop_if {$pad_output eq "NULL"} "no core_clk pad"
+set roots {}
+set root_x 0
+set root_y 0
+foreach term [[$pad_output getNet] getITerms] {
+    if {![$term isInputSignal]} continue
+    lappend roots [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    lassign [centre [$term getInst]] x y
+    set root_x [expr {$root_x + $x}]
+    set root_y [expr {$root_y + $y}]
+}
+stop_if {![llength $roots]} "the core_clk pad drives no root buffer"
+set root_x [expr {$root_x / [llength $roots]}]
+set root_y [expr {$root_y / [llength $roots]}]
+lassign [centre [$pad_output getInst]] pad_x pad_y
+lassign [nearest_placeable $pad_x $pad_y $pad_x $pad_y] near_x near_y
+lassign [nearest_placeable [expr {($near_x + $root_x) / 2}] [expr {($near_y + $root_y) / 2}] $near_x $near_y] half_x half_y
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots -buffer_name core_clk_trunk \
+    -location [list [expr {double($half_x) / $dbu}] [expr {double($half_y) / $dbu}]]
+set trunk [[[[sta::sta_to_db_pin [lindex $roots 0]] getNet] getFirstOutput] getInst]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [$trunk getName]/A] -buffer_name core_clk_pad_drive \
+    -location [list [expr {double($near_x) / $dbu}] [expr {double($near_y) / $dbu}]]
+puts [format "core_clk trunk: pad at (%.0f, %.0f) um, buffers at (%.0f, %.0f) and (%.0f, %.0f), roots' centre (%.0f, %.0f)" \
+    {*}[lmap value [list $pad_x $pad_y $near_x $near_y $half_x $half_y $root_x $root_y] {expr {double($value) / $dbu}}]]
+
 # LOCKUP LATCHES
 # A lockup latch takes the clock net of the flop that launches into it, as it was before the tree, and
 # stands beside the flop that it feeds. The tree builder hangs such latches on inner nets of the receive
@@ -285,6 +374,49 @@ estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
 repair_electrical
 dict for {port value} $mode_pins { set_case_analysis $value [get_ports $port] }
+
+# VOTED COPY OUTPUTS
+# Each lane's copy register drives the voters of all three lanes, whose fences stand 49 um apart, so
+# that a copy's output runs up to 400 um to the farthest lane. Repair does not buffer these nets
+# (RSZ-0075, makeBufferedNet failed, on the copy registers in run 029), and in run 029 the copy2[6]
+# register drove 0.42 pF with 1.35 ns of slew, the worst setup path at sign-off (-0.92 ns). Each copy
+# output gets a buf_4 of its own for each other lane, in its own lane's fence beside the register, that
+# drives that lane's loads alone. A buffer serves one copy only, so an upset in it is an upset of that
+# copy, which the other two outvote.
+set copy_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set copy_buffers 0
+foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || ![string match lane* [$group getName]]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set remote [dict create]
+    foreach term [[$output getNet] getITerms] {
+        set load_group [[$term getInst] getGroup]
+        if {[$term isInputSignal] && $load_group ne "NULL" && $load_group ne $group
+            && [string match lane* [$load_group getName]]} {
+            dict lappend remote [$load_group getName] $term
+        }
+    }
+    set box [$inst getBBox]
+    dict for {lane terms} $remote {
+        set buffer [odb::dbInst_create $block $copy_buffer copy_drive_$copy_buffers]
+        set net [odb::dbNet_create $block copy_drive_net_$copy_buffers]
+        [$buffer findITerm A] connect [$output getNet]
+        [$buffer findITerm X] connect $net
+        foreach term $terms {
+            $term disconnect
+            $term connect $net
+        }
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        $group addInst $buffer
+        incr copy_buffers
+    }
+}
+puts "$copy_buffers buffers on voted copy outputs to other lanes"
+global_connect
+detailed_placement
 
 # REPAIR
 # This session loads the slow corner only: setup, and the SRAM data inputs' hold (about 1 ns at the slow

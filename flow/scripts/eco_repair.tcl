@@ -105,16 +105,8 @@ global_connect
 detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
 
 # ANTENNAS
-check_antennas -report_file $reports/${tag}_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1
-    check_antennas -report_file $reports/${tag}_antenna.rpt
-}
+source flow/scripts/antennas.tcl
+repair_routed_antennas $fill_cells $reports/${tag}_drc.rpt $reports/${tag}_antenna.rpt
 check_placement -verbose
 set missing [unconnected_supply_pins]
 stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"

@@ -13,9 +13,10 @@ check_constraints func
 source flow/scripts/transmit_hold.tcl
 
 # SRAM ANTENNA DIODES
-# The SRAM's abstract has no antenna values, so the router cannot see the gates behind its inputs nor
-# count its outputs as drivers. Each SRAM input net gets a diode beside the pin, and each gate that an
-# SRAM output drives gets one beside it.
+# Each SRAM input net gets a diode beside the pin, and each gate that an SRAM output drives gets one
+# beside it. They were added in the belief that the SRAM's abstract has no antenna values; its LEF does
+# give them (a gate area of 0.20 um2 on Metal2 at each input, a diffusion area at each output). They stay,
+# since every routed run so far was built with them, until a run without them is judged.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 # A diode beside a fenced gate joins its fence, since no other cell may stand in a fence.
@@ -52,6 +53,22 @@ puts "$diodes antenna diodes at the SRAMs"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# SRAM METAL5
+# An SRAM blocks Metal1 to Metal4 over its whole outline, and its macro grid draws Metal5 VDD and VSS
+# stripes right across it. Global routing still let nets cross a bank north to south there, and the
+# detailed router then crossed a stripe with a wrong-way Metal5 segment: one short with VDD or VSS over
+# replay bank 3 in runs 028 and 029. Metal5 is blocked for signals over each SRAM's outline, so that
+# nets pass a bank round its ends.
+set sram_blockages 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set box [$sram getBBox]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal5] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr sram_blockages
+}
+puts "Metal5 blocked for signals over $sram_blockages SRAMs"
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 are derated most, since crowding them slows detailed routing most.

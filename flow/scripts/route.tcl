@@ -32,20 +32,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
 
 # ANTENNAS
-# Repair works to 70% of the limit: at a margin of 10% two nets still read ratios of 212 and 235 against
-# 200 in sign-off. A net that the router lengthened can break the rule again. Its diode needs a site, so the fill is
-# taken out for the repair and put back before the nets are routed again.
-check_antennas -report_file $reports/antenna.rpt
-set antenna_nets [ant::antenna_violation_count]
-if {$antenna_nets > 0} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
-    detailed_placement
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    detailed_route -output_drc $reports/route_drc.rpt -save_guide_updates -verbose 1
-    check_antennas -report_file $reports/antenna.rpt
-}
+# Repaired in rounds with the fill taken out (antennas.tcl).
+source flow/scripts/antennas.tcl
+repair_routed_antennas $fill_cells $reports/route_drc.rpt $reports/antenna.rpt
 
 write_db $build/route/$top.odb
