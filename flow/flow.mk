@@ -36,7 +36,7 @@ GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scr
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
 FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
-	flow/scripts/antennas.tcl \
+	flow/scripts/antennas.tcl flow/scripts/extract.tcl \
 	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
 	$(CONSTRAINTS)
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
@@ -161,10 +161,13 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # ECO rounds on the routed database, each in one mode at one or more corners (joined by +), on extracted
 # parasitics: for example func:slow:design+setup or func:fast:hold+noroute. Each round routes the whole
 # design again (eco_repair.tcl says why), unless its steps include noroute. The default: hold at the fast
-# corner, then the scan mode's hold at the slow and fast corners, then electrical, setup and hold repair
-# at the slow corner, then one full route. Run 029 had no scan round and missed scan hold by 0.66 ns at
-# the slow corner, from host_rx_data[4] to its capture register.
-ECO_ROUNDS ?= func:fast:hold+noroute scan:slow:hold+noroute scan:fast:hold+noroute func:slow:design+setup+hold
+# corner, then the scan mode's hold at the slow and fast corners, the BIST mode's slew and capacitance at
+# the slow corner, then electrical, setup and hold repair at the slow corner, then one full route. Run 029
+# had no scan round and missed scan hold by 0.66 ns at the slow corner, from host_rx_data[4] to its
+# capture register. The BIST nets to the SRAMs are constant in the functional mode, where repair passes
+# them by: on run 030's routes receive bank 1's A_BIST_ADDR[5] saw 2.18 ns of slew (0.6 ns allowed).
+ECO_ROUNDS ?= func:fast:hold+noroute scan:slow:hold+noroute scan:fast:hold+noroute bist:slow:design+noroute \
+	func:slow:design+setup+hold
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	previous=$(ROUTE_DB); \

@@ -13,9 +13,8 @@ read_constraints $mode
 if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$tag.spef
+source flow/scripts/extract.tcl
+extract_corner_parasitics $build/final/$tag.spef
 read_spef -reduce $build/final/$tag.spef
 report_timing_summary $reports ${tag}_before
 

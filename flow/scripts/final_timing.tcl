@@ -8,9 +8,8 @@ read_constraints func
 
 # TIMING ON EXTRACTED PARASITICS
 # One corner a session, as sign-off times it.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/${top}_$corners.spef
+source flow/scripts/extract.tcl
+extract_corner_parasitics $build/final/${top}_$corners.spef
 read_spef $build/final/${top}_$corners.spef
 report_timing_summary $reports final_$corners
 report_clock_latency_summary $reports/latency_$corners.rpt
