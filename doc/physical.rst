@@ -485,26 +485,43 @@ failed the placement check, since repair had put three diodes on sites
 outside the fences. Fill cells (``sg13g2_fill_1`` to ``_8``, no decap cells, which
 can break M1.b) are placed before detailed routing on Metal1 to Metal5.
 
-The final stage can run ECO rounds on the routed database (``eco_repair.tcl``,
-one mode at one or more corners each on extracted parasitics reduced to one
-model a net), then writes the final database, its DEF and netlist, and times it one
-corner per session. A round destroys every signal wire and routes the design
-again from a new global route. Rerouting only the nets of changed cells
-failed twice: the router's pin patches at the off-grid SRAM and pad pins
-read back as non-orthogonal wires (``DRT-1010``), and with those nets
-destroyed too, the router took guides for every net and laid new wires over
-the kept ones (739,196 violations). Repair itself is slow on extracted
-parasitics (about 100 hold buffers in 20 minutes). In each round only new
-and resized cells move in legalization, every other cell being locked. A
-round whose steps include ``noroute`` leaves routing to the next round and
-takes the wires off every net that it touched, so that a hold round at the
-fast corner and a round at the slow corner share one full routing. The
-default rounds (``ECO_ROUNDS`` in ``flow.mk``) repair the functional mode's
-hold at the fast corner, the scan mode's hold at the slow and at the fast
-corner, and then the functional mode's slew, setup and hold at the slow
-corner before the full route. Run 029 had no scan round and missed scan
-hold by 0.66 ns at the slow corner, from ``host_rx_data[4]`` to its capture
-register.
+The final stage runs ECO rounds on the routed database (``eco_repair.tcl``),
+then writes the final database, its DEF and netlist, and times it one corner
+per session. A round works in one mode at one corner. Its parasitics are
+extracted in a session of their own (``eco_extract.tcl``), since extraction
+drops the router's patches from the database in memory, and repair reads
+them reduced to one model a net (with the full networks it placed about 100
+hold buffers in 20 minutes). Only new and resized cells move in
+legalization, every other cell being locked, and only the nets of new,
+resized or moved cells, or whose pin count changed, lose their wires and are
+routed again, globally and in detail, inside an incremental global route.
+
+Extraction uses the platform's nominal rules and then scales capacitance by
+1.12 at the slow corner and by 0.88 at the fast corner (``extract.tcl``), as
+the sign-off takes its max and min RC corners from the same rules. At
+nominal the flow read run 030's final database at -1.126 ns of setup slack
+at the slow corner where the sign-off read -1.66 ns; scaled, the flow reads
+-1.663 ns and a TNS of -373.08 ns, the sign-off's figures.
+
+Until run 030 every round that routed destroyed every signal wire and routed
+the design again from a new global route, and rounds with the step
+``noroute`` left their nets unwired for the next round. The new routes undid
+much of the repair: run 030's last round left setup at -1.13 ns (nominal)
+where it had repaired it on the routes before. Rerouting only the changed
+nets had failed in run 026's probe, when the router's pin patches at the
+off-grid SRAM and pad pins read back as non-orthogonal wires (``DRT-1010``);
+on run 030's final database, with the global route made incremental around
+the repair, one setup and slew round routed its 282 changed nets with no
+violation in 17 minutes of detailed routing and took setup from -1.126 to
+-0.330 ns (nominal extraction).
+
+The default rounds (``ECO_ROUNDS`` in ``flow.mk``) repair the BIST mode's slew
+at the slow corner (its nets to the SRAMs are constant in the functional
+mode, where repair passes them by), hold at the fast corner in the
+functional and the scan mode, and then slew, setup and hold in the
+functional mode at the slow corner. Run 029 had no scan round and missed
+scan hold by 0.66 ns at the slow corner, from ``host_rx_data[4]`` to its
+capture register.
 
 GDS
 ---

@@ -36,7 +36,7 @@ GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scr
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
 FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
-	flow/scripts/antennas.tcl flow/scripts/extract.tcl \
+	flow/scripts/antennas.tcl flow/scripts/extract.tcl flow/scripts/eco_extract.tcl \
 	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
 	$(CONSTRAINTS)
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
@@ -158,16 +158,15 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	$(call run_stage,route/route.log,$(OPENROAD) flow/scripts/route.tcl)
 	tail -5 $(FLOW_BUILD)/route/antenna.rpt
 
-# ECO rounds on the routed database, each in one mode at one or more corners (joined by +), on extracted
-# parasitics: for example func:slow:design+setup or func:fast:hold+noroute. Each round routes the whole
-# design again (eco_repair.tcl says why), unless its steps include noroute. The default: hold at the fast
-# corner, then the scan mode's hold at the slow and fast corners, the BIST mode's slew and capacitance at
-# the slow corner, then electrical, setup and hold repair at the slow corner, then one full route. Run 029
-# had no scan round and missed scan hold by 0.66 ns at the slow corner, from host_rx_data[4] to its
-# capture register. The BIST nets to the SRAMs are constant in the functional mode, where repair passes
-# them by: on run 030's routes receive bank 1's A_BIST_ADDR[5] saw 2.18 ns of slew (0.6 ns allowed).
-ECO_ROUNDS ?= func:fast:hold+noroute scan:slow:hold+noroute scan:fast:hold+noroute bist:slow:design+noroute \
-	func:slow:design+setup+hold
+# ECO rounds on the routed database, each in one mode at one corner, on extracted parasitics scaled to the
+# sign-off's RC corner: for example func:slow:design+setup or func:fast:hold. Each round extracts in a
+# session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says why). The
+# default: the BIST mode's slew and capacitance at the slow corner (the BIST nets to the SRAMs are
+# constant in the functional mode, where repair passes them by: on run 030's routes receive bank 1's
+# A_BIST_ADDR[5] saw 2.18 ns of slew, 0.6 ns allowed), hold at the fast corner in the functional and the
+# scan mode (run 029 missed scan hold by 0.66 ns from host_rx_data[4]), then electrical, setup and hold
+# repair in the functional mode at the slow corner.
+ECO_ROUNDS ?= bist:slow:design func:fast:hold scan:fast:hold func:slow:design+setup+hold
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	previous=$(ROUTE_DB); \
@@ -175,8 +174,10 @@ $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 		IFS=: read -r mode corners steps <<< "$$round"; \
 		tag=eco_$${mode}_$${corners//+/_}; \
 		next=$(FLOW_BUILD)/final/$$tag.odb; \
-		$(call run_stage,final/$$tag.log,ECO_IN=$$previous ECO_OUT=$$next MODE=$$mode CORNERS="$${corners//+/ }" \
-			ECO_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/eco_repair.tcl); \
+		$(call run_stage,final/$${tag}_extract.log,ECO_IN=$$previous ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
+			CORNERS="$${corners//+/ }" $(OPENROAD) flow/scripts/eco_extract.tcl); \
+		$(call run_stage,final/$$tag.log,ECO_IN=$$previous ECO_OUT=$$next ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
+			MODE=$$mode CORNERS="$${corners//+/ }" ECO_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/eco_repair.tcl); \
 		previous=$$next; \
 	done; \
 	$(call run_stage,final/final.log,FINAL_IN=$$previous CORNERS=slow $(OPENROAD) flow/scripts/final.tcl)

@@ -13,32 +13,38 @@ read_constraints $mode
 if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
 
 # EXTRACTED PARASITICS
-source flow/scripts/extract.tcl
-extract_corner_parasitics $build/final/$tag.spef
-read_spef -reduce $build/final/$tag.spef
+# The round's parasitics come from its own session (eco_extract.tcl): extraction drops the router's patches
+# from the database in memory, and this session writes the database after routing only the nets it changed.
+read_spef -reduce $::env(ECO_SPEF)
 report_timing_summary $reports ${tag}_before
 
 # REPAIR ROUND
 # Repair works on the extracted parasitics, reduced to one model a net: with the full networks it placed
 # 100 hold buffers in 20 minutes. Nets that it adds have none until they are routed. Fill comes out so that
-# new and larger cells find sites.
+# new and larger cells find sites. Global routing runs incrementally around the repair.
 remove_fillers
 proc placement_key {inst} { list [[$inst getMaster] getName] {*}[$inst getLocation] }
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] [placement_key $inst] }
+set pins_before [dict create]
+foreach net [$block getNets] { dict set pins_before [$net getName] [llength [$net getITerms]] }
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -start_incremental
 set_max_transition 0.75 [current_design]
 foreach step $::env(ECO_STEPS) {
     switch $step {
         design { repair_electrical }
         setup { remove_rebuffer_chains; repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
         hold { repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 }
-        noroute {}
         default { stop_if 1 "unknown ECO step $step" }
     }
 }
 
 # Only new and resized cells move in legalization: every other placed cell is locked around it, so that
-# the paths that repair did not touch keep the placement that their parasitics were extracted on.
+# the paths that repair did not touch keep their placement and their wires.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -52,52 +58,36 @@ puts "[llength $locked] unchanged cells locked for legalization"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# A round with the step noroute leaves routing to the next round. It takes the wires off every net of a
-# new, resized or moved cell, so that the next round extracts the untouched nets from their routes and
-# the touched ones without wire, and writes its database. Rounds at the slow and fast corners thus share
-# one routing: with both corners in one session the divided transmit clocks take the slow latency up to
-# their dividers at the fast corner, and hold repair delays paths that the sign-off finds met.
-if {"noroute" in $::env(ECO_STEPS)} {
-    set touched [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [placement_key $inst]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-        }
+# ROUTE THE CHANGED NETS
+# A net is changed when a cell on it is new, resized or moved, or when its pin count changed (a removed
+# buffer joins two nets). Its wire comes off, and only such nets are routed again, globally and in detail.
+# Until run 030 every round routed the whole design again from a new global route, and the new routes
+# undid the repair: run 030's last round left setup at -1.13 ns (nominal extraction) where it had been
+# repaired on the routes before. Routing only the changed nets, as probed on run 030's final database,
+# took that to -0.33 ns with 0 routing violations in 17 minutes of detailed routing.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [placement_key $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
-    set unwired 0
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
-    }
-    puts "[dict size $touched] nets touched, $unwired wires taken off; routing is left to the next round"
-    write_db $::env(ECO_OUT)
-    exit
 }
-
-# ROUTE AGAIN
-# Every signal wire is destroyed and the design is routed again from a new global route. Kept wires fail
-# both ways here: the router's pin patches at the off-grid SRAM and pad pins read back as non-orthogonal
-# wires (DRT-1010), and with those nets destroyed as well, the router took guides for every net and laid
-# new wires over the kept ones (739,196 violations after its second pass). Repair inside an incremental
-# global route was slower still: 326 hold buffers in 55 minutes.
-set wires 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr wires
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
     }
 }
-puts "$wires wires destroyed"
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+set unwired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unwired }
+}
+puts "[dict size $touched] nets changed, $unwired wires taken off"
+global_route -end_incremental -allow_congestion
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
