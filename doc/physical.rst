@@ -559,35 +559,34 @@ before that band.
 Status of the flow
 ------------------
 
-The fourth pass (run 028) ran every stage from the RTL of commit 0a55062 at
-eight threads through ``make gds``, from a clean build folder, with no ECO
-round, and had the whole sign-off. Run 029 took run 028's clock-tree
-database through the revised global-route stage and the two ECO rounds that
-are now the flow's default (``ECO_ROUNDS`` in ``flow.mk``), and had the
-sign-off without DRC. The third pass (run 025) is described in its record.
+The fifth pass (run 030) took run 028's scan database (RTL of commit
+0a55062) through the clock tree, global route, route, ECO and GDS stages of
+commits ec6984e and 2a00c22 at eight threads, and had the whole sign-off.
+Run 031 took run 030's routed database through the ECO stage of commit
+c58f735, whose rounds route only the nets they change on parasitics scaled
+to the sign-off's corners; it had no sign-off. Runs 028 and 029 are
+described in their record.
 
 =========================================== ======================= =======================
-figure                                      run 028                 run 029
+figure                                      run 029                 run 030
 =========================================== ======================= =======================
-scan chains                                 16 chains of 405 to 416 flops, 18 lockup
-                                            latches, 25 synchronizer pairs, 25 buffered
-                                            links (both runs)
-after the tree, every mode, slow and fast   met on placement parasitics but scan slow
-                                            hold, -0.07 ns (both runs)
-global route overflow                       9 without capacity, 76 on tracks (between
-                                            replay banks 2 and 3); 10 and 75 in run 029
-detailed route                              3 violations (Metal5    0 violations; 1 after
-                                            shorts, one net)        the ECO route
-timing on extracted parasitics, slow        setup -1.350 ns, hold   setup -0.581 ns, hold
-                                            -0.294 ns               -0.131 ns
-sign-off, setup / recovery, func slow       -1.70 / -1.79 ns        -0.92 ns / met
-sign-off, hold, worst                       -0.29 ns (slow)         -0.66 ns (scan, at a
-                                                                    receive port)
-sign-off DRC                                clean                   not run
-sign-off LVS                                one short, one open     one short, one open
+after the tree, every mode, slow and fast   met but scan slow hold  met (worst +0.030 ns,
+                                            (-0.07 ns)              scan slow hold)
+global route overflow                       10 without capacity, 75 10 without capacity, 78
+                                            on tracks               on tracks
+detailed route                              0 violations; 1 after   0 violations; 0 after
+                                            the ECO route           the ECO route
+timing on extracted parasitics, slow        setup -0.581 ns, hold   setup -1.126 ns, hold
+(nominal RC)                                -0.131 ns               -0.130 ns
+sign-off, setup, func slow                  -0.92 ns                -1.66 ns
+sign-off, hold, worst                       -0.66 ns (scan, at a    -0.24 ns (fast)
+                                            receive port)
+sign-off LVS, antennas, parasitics          one short, one open;    pass
+                                            3 antenna nets
+sign-off DRC                                not run                 clean
 =========================================== ======================= =======================
 
-The causes and what follows are in the records of runs 025 to 029.
+The causes and what follows are in the records of runs 025 to 030.
 
 Floorplan check
 ---------------
