@@ -586,7 +586,12 @@ sign-off LVS, antennas, parasitics          one short, one open;    pass
 sign-off DRC                                not run                 clean
 =========================================== ======================= =======================
 
-The causes and what follows are in the records of runs 025 to 030.
+On parasitics scaled as the sign-off scales them, run 031's final database
+reads setup -0.527 ns (TNS -12.0 ns) and hold +0.059 ns at the slow corner
+and hold +0.055 ns at the fast corner in the functional mode, against run
+030's -1.66, -0.18 and -0.24 ns at sign-off; slew at some SRAM data inputs
+is still over. The causes and what follows are in the records of runs 025
+to 030.
 
 Floorplan check
 ---------------

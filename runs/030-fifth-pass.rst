@@ -189,16 +189,55 @@ above Metal5, and stays a ``tool:`` row.
 Run 031
 -------
 
-Run 031 takes run 030's routed database through the ECO stage of commit
-c58f735: every round extracts at its corner with the sign-off's scaling in a
-session of its own and routes only the nets it changed. Its figures are in
-``runs/runs.csv``; it had no sign-off in this session.
+Run 031 took run 030's routed database through the ECO stage of commit
+c58f735 (``make final``, eight threads): every round extracts at its corner
+with the sign-off's scaling in a session of its own and routes only the nets
+it changed. It had no sign-off and no GDS in this session; its figures are
+the flow's, on parasitics scaled as the sign-off scales them, which matched
+the sign-off's to the picosecond on run 030.
+
+=========================================== ======================= =======================
+round                                       before (scaled RC)      repair, routing
+=========================================== ======================= =======================
+bist slow: slew and capacitance             setup -1.015, hold      116 resized, 65 buffers;
+                                            -0.127 ns               527 nets routed again,
+                                                                    0 violations, antennas
+                                                                    clean after one round
+func fast: hold                             hold -0.167 ns          20 hold buffers; 194 nets
+                                                                    routed again, 0 violations
+scan fast: hold                             hold -0.295 ns          17 hold buffers; 34 nets,
+                                                                    0 violations
+func slow: slew, setup, hold                setup -0.720, hold      8 resized and 3 buffers
+                                            +0.011 ns               (slew), 47 resized
+                                                                    (setup), 3 hold buffers;
+                                                                    135 nets, 0 violations
+=========================================== ======================= =======================
+
+Each round took 20 to 25 minutes, most of it in detailed routing. The final
+database reads, at the functional mode's corners:
+
+=========================================== ======================= =======================
+figure                                      run 030 (sign-off)      run 031 (flow, scaled)
+=========================================== ======================= =======================
+setup, slow                                 -1.66 ns, TNS -373.1    -0.527 ns, TNS -12.0
+hold, slow                                  -0.18 ns                +0.059 ns
+hold, fast                                  -0.24 ns                +0.055 ns
+=========================================== ======================= =======================
+
+The worst setup path still starts at ``decoder_out_tag[7]`` and ends at the
+scrub capture. Slew at the SRAM pins is not closed: replay bank 3's
+``A_DIN[36]`` reads 1.68 ns at the slow corner (0.6 ns allowed) and four
+more of its data inputs up to 0.66 ns, and the flow's functional-mode report
+shows receive bank 1's BIST inputs at up to 2.42 ns, whose nets are constant
+in that mode (the BIST round repaired that mode's slew; its result after the
+later rounds was not timed). The scan and BIST modes were not timed on the
+final database in this session.
 
 What follows
 ------------
 
-* Sign off run 031's flow, and add rounds until setup and hold close on the
-  scaled parasitics.
+* Build run 031's GDS and sign it off; add rounds until setup, hold and the
+  SRAM pins' slew close on the scaled parasitics.
 * Electromigration on the Metal1 rails under the host receive clock's
   buffers north of receive bank 1.
 * The clock tree stage's stray-sink and leaf rules measure straight

@@ -10,30 +10,34 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 028: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
+![Routed chip of run 030: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
-The picture is the routed GDS of run 028, drawn by `flow/scripts/layout_picture.py`.
-Its first global route's congestion is in `doc/orizaba_congestion.png`
-(`flow/scripts/congestion_picture.py`) and its VSS drop at the workload, fed
-from the ten core pads, in `doc/orizaba_ir_vss.png` (`flow/scripts/ir_picture.py`).
+The picture is the routed GDS of run 030, drawn by `flow/scripts/layout_picture.py`;
+no signal crosses an SRAM any more. Its first global route's congestion is in
+`doc/orizaba_congestion.png` (`flow/scripts/congestion_picture.py`) and its VSS
+drop at the workload, fed from the ten core pads, in `doc/orizaba_ir_vss.png`
+(`flow/scripts/ir_picture.py`), from the sign-off's drop analysis of run 030.
 Run 024's congestion, with the SRAM column flush with the core's west edge,
 is in `doc/orizaba_congestion_flush.png`, and run 022's in
 `doc/orizaba_congestion_fences.png`.
 
-**Status: not signed off.** The fourth pass (run 028) went from the RTL of
-commit 0a55062 to a sealed and filled GDS, and the whole sign-off ran on it
-and is recorded in `runs/signoff.csv`: DRC is clean (no waiver), and scan,
-crossings, antennas, IR drop, power, equivalence, gate-level simulation, the
-bench, coverage and mutants pass. LVS and routing fail on one Metal5 short
-of a repair buffer net over replay bank 3 and on one voted-copy net that
-does not reach its antenna diode. Timing does not close: setup misses by
-1.70 ns and recovery by 1.79 ns at the slow corner, hold by up to 0.29 ns at
-SRAM address inputs. Run 029 took run 028's clock-tree database through the
-revised global-route stage (hold repaired one corner a session) and two ECO
-rounds; its sign-off without DRC reads setup -0.92 ns, recovery met, hold
--0.11 ns in the functional mode and -0.66 ns at a receive port in scan, with
-the same two kinds of routing fault. Every miss stands in `signoff/pending`
-with its figure and cause.
+**Status: not signed off.** The fifth pass (run 030) took run 028's scan
+database (RTL of commit 0a55062) to a sealed and filled GDS, and the whole
+sign-off ran on it and is recorded in `runs/signoff.csv`: LVS, antennas,
+parasitics, IR drop, power, equivalence, gate-level simulation, crossings,
+the bench, coverage and mutants pass, and DRC is clean (863 rules and the
+density deck, no waiver). The Metal5 short and
+the unreached antenna diode of runs 028 and 029 are gone. Timing does not
+close: setup misses by 1.66 ns at the slow corner (821 endpoints, from the
+decoder's output tag into the scrub capture), hold by up to 0.24 ns at the
+fast corner, slew and capacitance at a few SRAM pins, and clock slew at one
+register (185 ps, 150 allowed). The flow's
+extraction now matches the sign-off's (capacitance scaled by 1.12 at the
+slow corner), and its ECO rounds route only the nets they change; run 031
+took run 030's routed database through them and reads setup -0.53 ns and
+hold +0.06 ns at the slow corner, hold +0.06 ns at the fast corner, on
+those parasitics (flow figures; no GDS or sign-off yet). Every miss
+stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
@@ -54,31 +58,31 @@ run 021 from the RTL before the freeze.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 028 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 028 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 028 |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 028 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 030 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 030 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 030 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 030 |
 | logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,049 at W = 16 | synthesis, run 028 |
 | cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | floorplan, run 028 |
-| final cell area (all cells but fill) | | 928,909 um2, 57,234 cells | own check `utilization`, run 028 |
+| final cell area (all cells but fill) | | 936,031 um2, 57,787 cells | own check `utilization`, run 030 |
 | SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 028 |
-| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.4% with the final cells | own check `utilization`, run 028 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 030 |
 | core (L), die | set at RTL freeze | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | run 028 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | -1.70 ns, 378 endpoints (voted copy to the host grant); recovery -1.79 ns, 254 endpoints. Run 029: -0.92 ns, 213 endpoints; recovery met | sign-off, runs 028 and 029 |
-| hold, every corner | WNS >= 0 | -0.29 ns slow, -0.14 ns fast (SRAM address inputs); -0.19 ns at `host_tx_data[5]`, fast. Run 029: -0.07 ns slow, -0.11 ns fast; -0.66 ns in scan at `host_rx_data[4]` | sign-off, runs 028 and 029 |
-| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 028 |
-| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 028 |
-| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 028 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 028 |
-| global route overflow | 0 | 76 on tracks, 9 without capacity (channel between replay banks 2 and 3) | run 028 |
-| detailed route violations | 0 | 3 (one net's Metal5 shorts over replay bank 3); run 029: 0, then 1 after its ECO route | runs 028 and 029 |
-| power at the workload | | 114.4 mW (pads 40.1 mW) | sign-off, run 028 |
-| static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.57%, fed from the ten core pads | sign-off, run 028 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.267, 6 Metal1 rail segments or vias | own check, run 028 |
-| LVS | clean | fails: one short (VSS with a repair buffer net) and one open (an antenna diode) | sign-off, run 028 |
-| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 028 |
-| antennas | clean | clean; run 029: 3 nets | sign-off, runs 028 and 029 |
-| clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner; clock slew 226 ps at one register clock pin (150 ps allowed); run 029 meets both | sign-off, runs 028 and 029 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | -1.66 ns, 821 endpoints (decoder output tag to the scrub capture); recovery met | sign-off, run 030 |
+| hold, every corner | WNS >= 0 | -0.18 ns slow, -0.22 ns typical, -0.24 ns fast (30, 112 and 195 endpoints), the same in scan | sign-off, run 030 |
+| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 030 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 030 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 030 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 030 |
+| global route overflow | 0 | 78 on tracks, 10 without capacity (channel between replay banks 2 and 3, and one net over replay bank 3's corner) | run 030 |
+| detailed route violations | 0 | 0, and 0 after the ECO route | run 030 |
+| power at the workload | | 114.4 mW (clock 31.3 mW) | sign-off, run 030 |
+| static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 030 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.318, 14 Metal1 rail segments | own check, run 030 |
+| LVS | clean | clean (24 of 24 items) | sign-off, run 030 |
+| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 030 |
+| antennas | clean | clean | sign-off, run 030 |
+| clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner (host receive port registers 0.47 ns from their mean at the slow corner); clock slew 185 ps at one register clock pin (150 ps allowed) | sign-off, run 030 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
@@ -124,23 +128,20 @@ thread count (default 4).
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. The main ones:
 
-* Setup at the slow corner: in run 029 from the voted copies, whose outputs
-  run between the lane regions, into the host grant, and on the replay
-  write data path; hold at SRAM inputs, and in scan at the host receive
-  port (run 029's ECO rounds repair the functional mode only).
-* The router leaves a Metal5 short over replay bank 3, where the SRAM's own
-  Metal5 grid crosses the bank and a net crossing it north-south needs a
-  wrong-way segment, and a voted-copy net does not reach the antenna diode
-  that antenna repair put beside its gate (both runs 028 and 029). LVS fails
-  on both.
-* Slew at SRAM data inputs of replay bank 3 and at the core clock pad's
-  output, capacitance at a repair buffer and an SRAM output; antenna ratios
-  on three nets after run 029's ECO route.
+* Setup at the slow corner (run 030: -1.66 ns, from the decoder's output tag
+  into the scrub capture) and hold at every corner (up to -0.24 ns). Until
+  run 030 the ECO stage repaired on nominal parasitics, 12% light of the
+  sign-off's slow corner, and then routed the whole design again, which
+  undid much of the repair; both are fixed in the flow (run 031).
+* Slew at a few SRAM data inputs and capacitance at two SRAM outputs, left
+  by the last full reroute.
+* Clock slew at one register, which the clock tree stage hung on a leaf
+  across two SRAMs by straight distance.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d), and our own check `routing_layers`, which reads the routed
-  DEF, stands in for it.
-* Electromigration on Metal1 rails, judged by our own check against derated
-  limits.
+  signoff 1.6d on runs 028 to 030), and our own check `routing_layers`,
+  which reads the routed DEF, stands in for it.
+* Electromigration on Metal1 rails by the host receive clock's buffers,
+  judged by our own check against derated limits.
 * The locked scrub-pass goal is the limit at decoder width 32.
