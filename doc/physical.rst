@@ -564,7 +564,8 @@ The fifth pass (run 030) took run 028's scan database (RTL of commit
 commits ec6984e and 2a00c22 at eight threads, and had the whole sign-off.
 Run 031 took run 030's routed database through the ECO stage of commit
 c58f735, whose rounds route only the nets they change on parasitics scaled
-to the sign-off's corners; it had no sign-off. Runs 028 and 029 are
+to the sign-off's corners, to GDS, and had the sign-off's slack, clocks
+and electrical checks only. Runs 028 and 029 are
 described in their record.
 
 =========================================== ======================= =======================
@@ -586,11 +587,10 @@ sign-off LVS, antennas, parasitics          one short, one open;    pass
 sign-off DRC                                not run                 clean
 =========================================== ======================= =======================
 
-On parasitics scaled as the sign-off scales them, run 031's final database
-reads setup -0.527 ns (TNS -12.0 ns) and hold +0.059 ns at the slow corner
-and hold +0.055 ns at the fast corner in the functional mode, against run
-030's -1.66, -0.18 and -0.24 ns at sign-off; slew at some SRAM data inputs
-is still over. The causes and what follows are in the records of runs 025
+The sign-off's timing checks on run 031 read setup -0.527 ns (TNS
+-12.0 ns), as the flow's scaled extraction does, and hold met in every mode
+and at every corner, against run 030's -1.66 and -0.24 ns; slew at receive
+bank 1's BIST inputs and one register's clock slew remain. The causes and what follows are in the records of runs 025
 to 030.
 
 Floorplan check

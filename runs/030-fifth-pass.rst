@@ -192,9 +192,9 @@ Run 031
 Run 031 took run 030's routed database through the ECO stage of commit
 c58f735 (``make final``, eight threads): every round extracts at its corner
 with the sign-off's scaling in a session of its own and routes only the nets
-it changed. It had no sign-off and no GDS in this session; its figures are
-the flow's, on parasitics scaled as the sign-off scales them, which matched
-the sign-off's to the picosecond on run 030.
+it changed. Its figures below are the flow's, on parasitics scaled as the
+sign-off scales them, which matched the sign-off's to the picosecond on run
+030; the sign-off's timing checks on it follow.
 
 =========================================== ======================= =======================
 round                                       before (scaled RC)      repair, routing
@@ -224,6 +224,17 @@ hold, slow                                  -0.18 ns                +0.059 ns
 hold, fast                                  -0.24 ns                +0.055 ns
 =========================================== ======================= =======================
 
+Run 031's GDS was then built (``make gds``) and the sign-off ran its slack,
+clocks and electrical checks on it (``--only slack,clocks,electrical``, its
+own output folder; excerpt in ``runs/031-signoff-excerpt.txt``): setup -0.5268 ns with 91 endpoints and a TNS of 11.99 ns
+at the slow corner in the functional and BIST modes, the flow's figures to
+the picosecond, and hold met in every mode and at every corner (worst
++0.051 ns). Clock slew at ``replay_data_out[145]`` reads 202 ps (150
+allowed). Slew reads 2.42 ns at receive bank 1's ``A_BIST_ADDR[5]`` and
+2.24 ns at ``A_BIST_MEN`` (0.595 ns allowed), 9 pins in every mode, and
+replay bank 0's ``A_DOUT[50]`` drives 68.0 fF (64 allowed). DRC, LVS and
+the other checks did not run on run 031.
+
 The worst setup path still starts at ``decoder_out_tag[7]`` and ends at the
 scrub capture. Slew at the SRAM pins is not closed: replay bank 3's
 ``A_DIN[36]`` reads 1.68 ns at the slow corner (0.6 ns allowed) and four
@@ -236,8 +247,8 @@ final database in this session.
 What follows
 ------------
 
-* Build run 031's GDS and sign it off; add rounds until setup, hold and the
-  SRAM pins' slew close on the scaled parasitics.
+* Run the whole sign-off on run 031; add rounds until setup and the SRAM
+  pins' slew close, and find why the BIST nets to receive bank 1 stay slow.
 * Electromigration on the Metal1 rails under the host receive clock's
   buffers north of receive bank 1.
 * The clock tree stage's stray-sink and leaf rules measure straight

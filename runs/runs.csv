@@ -23,4 +23,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 028,2026-12-21,f076f2d + 4dde0d9 (RTL 0a55062),GDS and whole sign-off,-1.350,-165.3,-0.294,85,0,928909,new machine from a clean build; 9 overflow without capacity and 76 on tracks; router left 3 Metal5 shorts of one net over replay bank 3; extracted slow setup and hold shown; fast hold -0.191; sign-off setup -1.70 and recovery -1.79 ns; DRC clean; LVS one short and one open; no ECO round
 029,2026-12-21,8e256cb (run 028's clock tree),GDS and sign-off without DRC,-0.581,-10.8,-0.131,85,1,936775,global route with hold one corner a session (10 overflow without capacity and 75 on tracks); router 0 violations; two ECO rounds (fast hold; slow design setup hold) then one full route ending at 1 Metal5 short over replay bank 3; extracted slow setup and hold shown; fast hold -0.116; sign-off setup -0.92 ns; recovery met; scan hold -0.66 ns; antennas 3 nets; LVS one short and one open
 030,2026-12-21,ec6984e + 2a00c22 (run 028's scan database),GDS and whole sign-off,-1.126,-115.3,-0.286,88,0,936031,"Metal5 blocked over the SRAMs; core_clk trunk buffers; 431 voted-copy buffers; 10 overflow without capacity and 78 on tracks; router 0 violations and 0 after the ECO route; ECO rounds func fast hold, scan slow and fast hold, bist slow slew, then func slow and a full route; extracted (nominal) slow setup and fast hold shown; sign-off setup -1.66 ns, hold -0.24 ns, clock slew 185 ps at one pin; DRC, LVS, antennas, parasitics pass"
-031,2026-12-21,c58f735 (run 030's routed database),ECO stage (make final),-0.527,-12.0,0.055,n/a,n/a,n/a,"ECO rounds bist slow slew, func fast hold, scan fast hold, func slow slew setup hold; each extracted with the sign-off's RC scaling in its own session and routing only its changed nets (0 violations each); figures are the flow's on scaled parasitics, functional mode; no GDS or sign-off"
+031,2026-12-21,c58f735 (run 030's routed database),GDS; sign-off of slack clocks and electrical only,-0.527,-12.0,0.051,n/a,n/a,n/a,"ECO rounds bist slow slew, func fast hold, scan fast hold, func slow slew setup hold; each extracted with the sign-off's RC scaling in its own session and routing only its changed nets (0 violations each); sign-off setup -0.5268 ns (91 endpoints) as the flow read it, hold met in every mode and corner (+0.051), clock slew 202 ps at one pin, BIST input slew 2.42 ns at receive bank 1; DRC and LVS not run"

@@ -34,9 +34,10 @@ fast corner, slew and capacitance at a few SRAM pins, and clock slew at one
 register (185 ps, 150 allowed). The flow's
 extraction now matches the sign-off's (capacitance scaled by 1.12 at the
 slow corner), and its ECO rounds route only the nets they change; run 031
-took run 030's routed database through them and reads setup -0.53 ns and
-hold +0.06 ns at the slow corner, hold +0.06 ns at the fast corner, on
-those parasitics (flow figures; no GDS or sign-off yet). Every miss
+took run 030's routed database through them to GDS. The sign-off's timing
+checks alone on run 031 read setup -0.53 ns (91 endpoints) and hold met in
+every mode and at every corner; slew at receive bank 1's BIST inputs and one
+register's clock slew remain, and DRC and LVS were not run on it. Every miss
 stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
