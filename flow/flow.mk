@@ -35,10 +35,10 @@ GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scr
 	flow/scripts/repair.tcl flow/scripts/rebuffer_chains.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
-FINAL_INPUTS := $(ROUTE_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/final.tcl \
-	flow/scripts/antennas.tcl flow/scripts/extract.tcl flow/scripts/eco_extract.tcl \
-	flow/scripts/transmit_hold.tcl flow/scripts/final_timing.tcl \
-	$(CONSTRAINTS)
+ECO_INPUTS := flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/antennas.tcl \
+	flow/scripts/extract.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_detours.py flow/scripts/rebuffer_chains.tcl \
+	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
+FINAL_INPUTS := $(ROUTE_DB) $(ECO_INPUTS) flow/scripts/final.tcl flow/scripts/final_timing.tcl
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
 
 .PHONY: synth floorplan place scan cts grt route final gds flow-clean FORCE
@@ -87,7 +87,7 @@ $(FLOW_BUILD)/route/inputs.sha256: $(GRT_DB) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS),$(NUM_THREADS))
 
 $(FLOW_BUILD)/final/inputs.sha256: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(FINAL_INPUTS),$(NUM_THREADS) $(ECO_ROUNDS))
+	$(call content_stamp,$(FINAL_INPUTS),$(NUM_THREADS) $(ECO_ROUNDS) $(DETOUR_MIN_PATH_UM))
 
 $(FLOW_BUILD)/gds/inputs.sha256: $(FINAL_DB) FORCE
 	$(call content_stamp,$(GDS_INPUTS),)
@@ -161,23 +161,43 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # ECO rounds on the routed database, each in one mode at one corner, on extracted parasitics scaled to the
 # sign-off's RC corner: for example func:slow:design+setup or func:fast:hold. Each round extracts in a
 # session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says why). The
-# default: the BIST mode's slew and capacitance at the slow corner (the BIST nets to the SRAMs are
+# default: repeaters along the nets that the router took round the SRAMs and clock sinks moved off such
+# leaves (eco_detours.py), the BIST mode's slew and capacitance at the slow corner (the BIST nets to the SRAMs are
 # constant in the functional mode, where repair passes them by: on run 030's routes receive bank 1's
 # A_BIST_ADDR[5] saw 2.18 ns of slew, 0.6 ns allowed), hold at the fast corner in the functional and the
 # scan mode (run 029 missed scan hold by 0.66 ns from host_rx_data[4]), then electrical, setup and hold
 # repair in the functional mode at the slow corner.
-ECO_ROUNDS ?= bist:slow:design func:fast:hold scan:fast:hold func:slow:design+setup+hold
+# The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
+DETOUR_MIN_PATH_UM ?= 2500
+ECO_ROUNDS ?= bist:slow:detours+design func:fast:hold scan:fast:hold func:slow:design+setup+hold
 
+# Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
+# count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to
+# ECO_ROUNDS start from the last one's database.
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 	previous=$(ROUTE_DB); \
+	key=$$({ cat $(FLOW_BUILD)/route/inputs.sha256; sha256sum $(ECO_INPUTS); echo $(NUM_THREADS) $(DETOUR_MIN_PATH_UM); } | sha256sum | cut -c1-64); \
+	index=0; \
 	for round in $(ECO_ROUNDS); do \
 		IFS=: read -r mode corners steps <<< "$$round"; \
-		tag=eco_$${mode}_$${corners//+/_}; \
+		index=$$((index + 1)); \
+		tag=eco$${index}_$${mode}_$${corners//+/_}; \
 		next=$(FLOW_BUILD)/final/$$tag.odb; \
+		key=$$(echo "$$key $$round" | sha256sum | cut -c1-64); \
+		if [ -f $$next ] && [ "$$(cat $$next.key 2>/dev/null)" = "$$key" ]; then \
+			echo "ECO round $$round unchanged: $$next"; previous=$$next; continue; \
+		fi; \
+		rm -f $$next.key; \
 		$(call run_stage,final/$${tag}_extract.log,ECO_IN=$$previous ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
 			CORNERS="$${corners//+/ }" $(OPENROAD) flow/scripts/eco_extract.tcl); \
+		if [[ +$$steps+ == *+detours+* ]]; then \
+			$(call run_stage,final/$${tag}_detours.log,DETOUR_MIN_PATH_UM=$(DETOUR_MIN_PATH_UM) openroad -python -no_splash -exit flow/scripts/eco_detours.py \
+				$$previous $(FLOW_BUILD)/final/$${tag}_detours.tcl $(FLOW_BUILD)/final/$${tag}_detours.rpt); \
+		fi; \
 		$(call run_stage,final/$$tag.log,ECO_IN=$$previous ECO_OUT=$$next ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
+			ECO_PLAN=$(FLOW_BUILD)/final/$${tag}_detours.tcl ECO_TAG=$$tag \
 			MODE=$$mode CORNERS="$${corners//+/ }" ECO_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/eco_repair.tcl); \
+		echo $$key > $$next.key; \
 		previous=$$next; \
 	done; \
 	$(call run_stage,final/final.log,FINAL_IN=$$previous CORNERS=slow $(OPENROAD) flow/scripts/final.tcl)

@@ -5,7 +5,7 @@ source flow/scripts/rebuffer_chains.tcl
 set block [ord::get_db_block]
 set reports $build/final
 set mode $::env(MODE)
-set tag eco_${mode}_[join $corners _]
+set tag $::env(ECO_TAG)
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 set ::clock_tree_built 1
@@ -34,10 +34,63 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 set_max_transition 0.75 [current_design]
+
+# REPEATERS AND CLOCK SINKS (the detours step)
+# eco_detours.py read this round's routed wires and wrote the plan: repeaters along long nets that the
+# router took round the SRAMs, and registers moved to a leaf clock net that reaches them without one.
+proc insert_repeater {name x y pins} {
+    set loads {}
+    foreach pin $pins {
+        set object [sta::find_pin $pin]
+        stop_if {$object eq "NULL"} "repeater $name: no pin $pin"
+        lappend loads $object
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+        -location [list $x $y] -load_pins $loads
+}
+proc move_clock_sink {pin net_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    stop_if {$inst eq "NULL" || $net eq "NULL"} "clock sink $pin or net $net_name not found"
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    $iterm disconnect
+    $iterm connect $net
+    puts "clock sink $pin moved to $net_name"
+}
+
+# Nets that repair changes lose their extracted parasitics and get none in their place (EST-0027: no
+# estimate is set up beside the extraction), so repair judges them as bare pins. On run 031 the last
+# round's setup repair read +0.051 ns in its session and -0.527 ns once routed and extracted. Each repair
+# therefore runs in passes, with the extraction read again between them: nets that kept their names, the
+# resized drivers' among them, get their wires back, and only the nets of new buffers stay bare. Pin swaps
+# are left out, since they move pins to other nets of the extraction.
+set repair_passes 2
+proc read_round_parasitics {} {
+    read_spef -reduce $::env(ECO_SPEF)
+}
 foreach step $::env(ECO_STEPS) {
     switch $step {
-        design { repair_electrical }
-        setup { remove_rebuffer_chains; repair_timing -setup -setup_margin 0.05 -repair_tns 100 }
+        detours {
+            stop_if {![info exists ::env(ECO_PLAN)] || ![file exists $::env(ECO_PLAN)]} "no detour plan"
+            source $::env(ECO_PLAN)
+        }
+        design {
+            for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+                repair_electrical
+                read_round_parasitics
+            }
+        }
+        setup {
+            remove_rebuffer_chains
+            for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+                repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_pin_swap
+                read_round_parasitics
+                puts "setup pass $pass, on the extraction read again:"
+                report_worst_slack -max -digits 3
+            }
+        }
         hold { repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 }
         default { stop_if 1 "unknown ECO step $step" }
     }
