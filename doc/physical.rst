@@ -515,8 +515,41 @@ the repair, one setup and slew round routed its 282 changed nets with no
 violation in 17 minutes of detailed routing and took setup from -1.126 to
 -0.330 ns (nominal extraction).
 
-The default rounds (``ECO_ROUNDS`` in ``flow.mk``) repair the BIST mode's slew
-at the slow corner (its nets to the SRAMs are constant in the functional
+Nets that repair changes lose their extracted parasitics, and with no
+estimate set up beside the extraction they get none (``EST-0027``): repair
+then judges them as bare pins. Run 031's last round read +0.051 ns of setup
+slack in its session and -0.527 ns once routed and extracted. Electrical and
+setup repair therefore run in two passes, with the extraction read again
+between them; resized drivers keep their nets' names and get their wires
+back, and only the nets of new buffers stay bare. Pin swaps are left out,
+since they move pins to other nets of the extraction.
+
+The first round's ``detours`` step works on the routes themselves
+(``eco_detours.py``). The resizer buffers along Steiner trees that cross the
+SRAMs, while the router, which may not cross an SRAM on Metal2 to Metal5,
+takes such nets round the SRAM row: on run 031's routes the BIST address and
+enable nets to receive bank 1 were driven from the bank's south side and ran
+3.6 to 4.1 mm round the row to its pins on the north edge (2.42 ns of slew
+at the slow corner, 0.595 ns allowed). The step reads each routed wire as a
+graph, takes the shortest wire paths from the driver to the loads, and puts a
+``sg13g2_buf_8`` every 900 um along them on nets whose path exceeds
+``DETOUR_MIN_PATH_UM`` (2,500 um). With 1,200 um (run 032) it planned 300
+repeaters on about 250 nets, and the round's detailed route still had 128 to
+194 Metal4 shorts after 19 iterations and 40 minutes; it was stopped. The
+step also moves a register off a leaf clock net whose wire to it is more than
+twice the straight distance and over 200 um, to the nearest leaf of the same
+root with fewer than eight loads that it sees with no SRAM between: the
+clock tree stage picks leaves by straight distance, and
+``replay_data_out[145]`` saw 202 ps of clock slew in run 031 (150 ps
+allowed) on a leaf whose wire ran round banks 1 and 2.
+
+Each round's database keeps a key, the hash of the route stage's inputs,
+the ECO scripts, the thread count, the detour setting and the rounds up to
+it, and a round whose key is unchanged is not run again: rounds appended to
+``ECO_ROUNDS`` start from the last one's database.
+
+The default rounds (``ECO_ROUNDS`` in ``flow.mk``) put the repeaters in and
+repair the BIST mode's slew at the slow corner (its nets to the SRAMs are constant in the functional
 mode, where repair passes them by), hold at the fast corner in the
 functional and the scan mode, and then slew, setup and hold in the
 functional mode at the slow corner. Run 029 had no scan round and missed
