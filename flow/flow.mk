@@ -166,12 +166,13 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # constant in the functional mode, where repair passes them by: on run 030's routes receive bank 1's
 # A_BIST_ADDR[5] saw 2.18 ns of slew, 0.6 ns allowed), hold at the fast corner in the functional and the
 # scan mode (run 029 missed scan hold by 0.66 ns from host_rx_data[4]), then electrical, setup and hold
-# repair in the functional mode at the slow corner; then later clocks for failing registers with time to
+# repair in the functional mode at the slow corner; then repeaters on the long nets into and out of the
+# SRAMs (sramnets), later clocks for failing registers with time to
 # spare after them, setup and hold at the slow corner, and hold at the fast corner in both modes again.
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
 ECO_ROUNDS ?= bist:slow:detours+design func:fast:hold scan:fast:hold func:slow:design+setup+hold \
-	func:slow:skew+setup+hold func:fast:hold scan:fast:hold
+	func:slow:sramnets+skew+setup+hold func:fast:hold scan:fast:hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to
@@ -192,12 +193,14 @@ $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha256
 		rm -f $$next.key; \
 		$(call run_stage,final/$${tag}_extract.log,ECO_IN=$$previous ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
 			CORNERS="$${corners//+/ }" $(OPENROAD) flow/scripts/eco_extract.tcl); \
-		if [[ +$$steps+ == *+detours+* ]]; then \
-			$(call run_stage,final/$${tag}_detours.log,DETOUR_MIN_PATH_UM=$(DETOUR_MIN_PATH_UM) openroad -python -no_splash -exit flow/scripts/eco_detours.py \
-				$$previous $(FLOW_BUILD)/final/$${tag}_detours.tcl $(FLOW_BUILD)/final/$${tag}_detours.rpt); \
-		fi; \
+		for plan in detours sramnets; do \
+			if [[ +$$steps+ == *+$$plan+* ]]; then \
+				$(call run_stage,final/$${tag}_plan.log,DETOUR_MIN_PATH_UM=$(DETOUR_MIN_PATH_UM) openroad -python -no_splash -exit \
+					flow/scripts/eco_detours.py $$previous $(FLOW_BUILD)/final/$${tag}_plan.tcl $(FLOW_BUILD)/final/$${tag}_plan.rpt $$plan); \
+			fi; \
+		done; \
 		$(call run_stage,final/$$tag.log,ECO_IN=$$previous ECO_OUT=$$next ECO_SPEF=$(FLOW_BUILD)/final/$$tag.spef \
-			ECO_PLAN=$(FLOW_BUILD)/final/$${tag}_detours.tcl ECO_TAG=$$tag \
+			ECO_PLAN=$(FLOW_BUILD)/final/$${tag}_plan.tcl ECO_TAG=$$tag \
 			MODE=$$mode CORNERS="$${corners//+/ }" ECO_STEPS="$${steps//+/ }" $(OPENROAD) flow/scripts/eco_repair.tcl); \
 		echo $$key > $$next.key; \
 		previous=$$next; \

@@ -1,5 +1,8 @@
 # Plans repeaters along the routed wires of long signal nets, for an ECO round (eco_repair.tcl sources
-# the plan). Run as: openroad -python eco_detours.py DB PLAN [REPORT]
+# the plan). Run as: openroad -python eco_detours.py DB PLAN REPORT MODE
+#
+# MODE detours: long nets and clock sinks (below); MODE sramnets: the nets into and out of the SRAMs,
+# whose pins allow less (MACRO_MIN_PATH_UM and MACRO_DRIVE_MAX_WIRE_UM), and no clock sinks.
 #
 # Why: the resizer buffers a net along its Steiner tree, which crosses the SRAMs, while the router, which
 # may not cross an SRAM on Metal2 to Metal5, takes the net round the SRAM row. On run 031's routes
@@ -20,13 +23,21 @@ import sys
 import odb
 
 MAX_WIRE_UM = 900
-# A net is planned when its longest routed path from the driver to a load exceeds this (um).
+# A net is planned when its longest routed path from the driver to a load exceeds this (um), or, for a
+# net into an SRAM, whose pins allow 0.595 ns of slew at the slow corner, 1,200 um: on run 033's routes
+# replay bank 3's A_DIN[39] saw 0.64 ns at the end of 1.46 mm.
 MIN_PATH_UM = float(os.environ["DETOUR_MIN_PATH_UM"])
+MACRO_MIN_PATH_UM = 1200
+# An SRAM output whose tree has more wire than this (um) gets a repeater this far (um) from its pin:
+# on run 033 replay bank 0's A_DOUT[50] drove 68 fF (64 allowed) through 267 um of wire, and 22 outputs had
+# 200 um or more.
+MACRO_DRIVE_MAX_WIRE_UM = 200
+MACRO_REPEATER_UM = 20
 BUFFER = "sg13g2_buf_8"
 STEP_DBU = 20000  # long segments are cut into pieces of 20 um (the database has 1000 units a um)
 
-db_path, plan_path = sys.argv[1], sys.argv[2]
-report_path = sys.argv[3] if len(sys.argv) > 3 else None
+db_path, plan_path, report_path, mode = sys.argv[1:5]
+assert mode in ("detours", "sramnets"), f"unknown mode {mode}"
 db = odb.dbDatabase.create()
 odb.read_db(db, db_path)
 block = db.getChip().getBlock()
@@ -161,10 +172,14 @@ for net in block.getNets():
     if not load_nodes:
         continue
     longest = max(distance[n] for n in load_nodes)
-    if longest < MIN_PATH_UM * dbu:
+    to_macro = any(t.getInst().getMaster().isBlock() for t in loads)
+    from_macro = drivers[0].getInst().getMaster().isBlock()
+    if mode == "detours":
+        limit, from_macro = MIN_PATH_UM, False
+    else:
+        limit = MACRO_MIN_PATH_UM if to_macro else float("inf")
+    if longest < limit * dbu and not from_macro:
         continue
-    dx, dy = pin_point(drivers[0])
-    manhattan = max(abs(n[0] - dx) + abs(n[1] - dy) for n in load_nodes)
     # The tree that reaches the loads, and the wire below each node.
     children = {}
     for node in load_nodes:
@@ -182,24 +197,39 @@ for net in block.getNets():
     order.reverse()
     below = {}
     pins_below = {}
+    tree_below = {}
     repeaters = []
     for node in order:
         wire_below = 0
+        tree = 0
         pins = [pin_name(t) for t in load_nodes.get(node, [])]
         for kid in children.get(node, ()):
             wire_below += below[kid] + distance[kid] - distance[node]
+            tree += tree_below[kid] + distance[kid] - distance[node]
             pins += pins_below[kid]
-        if wire_below >= MAX_WIRE_UM * dbu and node != root:
+        if longest >= limit * dbu and wire_below >= MAX_WIRE_UM * dbu and node != root:
             serial += 1
-            name = f"detour_{serial}"
-            repeaters.append((name, node, pins))
+            repeaters.append((f"detour_{serial}", node, pins))
             wire_below = 0
-        below[node], pins_below[node] = wire_below, pins
+        below[node], pins_below[node], tree_below[node] = wire_below, pins, tree
+    # An SRAM output drives at most 64 fF: where its wire is long, a repeater takes the loads a few um
+    # from the pin, at the first point of the tree that far along.
+    if from_macro and tree_below[root] >= MACRO_DRIVE_MAX_WIRE_UM * dbu:
+        near = [n for n in order if distance[n] >= MACRO_REPEATER_UM * dbu]
+        if near:
+            node = min(near, key=lambda n: (distance[n], n))
+            serial += 1
+            repeaters.append((f"detour_{serial}", node, pins_below[node]))
+    if not repeaters:
+        continue
+    dx, dy = pin_point(drivers[0])
+    manhattan = max(abs(n[0] - dx) + abs(n[1] - dy) for n in load_nodes)
     report.append(f"{net.getName()} longest {longest / dbu:.0f} um manhattan {manhattan / dbu:.0f} um "
-                  f"loads {len(loads)} repeaters {len(repeaters)}")
+                  f"wire {tree_below[root] / dbu:.0f} um loads {len(loads)} repeaters {len(repeaters)}"
+                  f"{' (to an SRAM)' if to_macro else ''}{' (from an SRAM)' if from_macro else ''}")
     # Inserted from the driver down: a repeater takes every original load below it, and one further down
     # then takes its share from that repeater's new net.
-    for name, node, pins in reversed(repeaters):
+    for name, node, pins in sorted(repeaters, key=lambda r: distance[r[1]]):
         names = " ".join("{" + pin + "}" for pin in pins)
         plan.append(f"insert_repeater {name} {node[0] / dbu:.3f} {node[1] / dbu:.3f} {{{names}}}")
 
@@ -241,7 +271,7 @@ def clock_root(net):
 
 
 leaves = []
-for net in block.getNets():
+for net in block.getNets() if mode == "detours" else ():
     if net.getWire() is None:
         continue
     driver = driver_of(net)
@@ -288,7 +318,6 @@ plan += moves
 with open(plan_path, "w") as handle:
     handle.write("# Repeaters along long routed nets, written by eco_detours.py\n")
     handle.write("\n".join(plan) + "\n")
-if report_path:
-    with open(report_path, "w") as handle:
-        handle.write("\n".join(report) + "\n")
+with open(report_path, "w") as handle:
+    handle.write("\n".join(report) + "\n")
 print(f"eco_detours: {len(plan) - len(moves)} repeaters planned, {len(moves)} clock sinks moved")

@@ -35,7 +35,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 set_max_transition 0.75 [current_design]
 
-# REPEATERS AND CLOCK SINKS (the detours step)
+# REPEATERS AND CLOCK SINKS (the detours and sramnets steps)
 # eco_detours.py read this round's routed wires and wrote the plan: repeaters along long nets that the
 # router took round the SRAMs, and registers moved to a leaf clock net that reaches them without one.
 proc insert_repeater {name x y pins} {
@@ -108,8 +108,8 @@ proc read_round_parasitics {} {
 }
 foreach step $::env(ECO_STEPS) {
     switch $step {
-        detours {
-            stop_if {![info exists ::env(ECO_PLAN)] || ![file exists $::env(ECO_PLAN)]} "no detour plan"
+        detours - sramnets {
+            stop_if {![info exists ::env(ECO_PLAN)] || ![file exists $::env(ECO_PLAN)]} "no $step plan"
             source $::env(ECO_PLAN)
         }
         design {
