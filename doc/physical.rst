@@ -548,13 +548,26 @@ the ECO scripts, the thread count, the detour setting and the rounds up to
 it, and a round whose key is unchanged is not run again: rounds appended to
 ``ECO_ROUNDS`` start from the last one's database.
 
-The default rounds (``ECO_ROUNDS`` in ``flow.mk``) put the repeaters in and
-repair the BIST mode's slew at the slow corner (its nets to the SRAMs are constant in the functional
-mode, where repair passes them by), hold at the fast corner in the
-functional and the scan mode, and then slew, setup and hold in the
-functional mode at the slow corner. Run 029 had no scan round and missed
-scan hold by 0.66 ns at the slow corner, from ``host_rx_data[4]`` to its
-capture register.
+The fifth round's ``sramnets`` step uses the same planner on the nets into
+and out of the SRAMs, whose pins allow 0.595 ns of slew and 64 fF: a net into
+an SRAM gets repeaters from 1,200 um of routed path (run 033: replay bank 3's
+``A_DIN[39]`` read 0.64 ns at the end of 1.46 mm), and an SRAM output with
+200 um of wire or more gets a repeater 20 um from its pin (run 033: replay
+bank 0's ``A_DOUT[50]`` drove 67.95 fF through 267 um). Its ``skew`` step
+delays the clock of registers that end a failing setup path while every path
+out of them has 1 ns to spare, by three buffers between their leaf clock net
+and their clock pins: the scrub capture registers were clocked 0.6 ns ahead
+of the decoder's output registers that launch into them, and setup repair,
+which by then only resized, stopped at -0.33 ns in run 033.
+
+The default rounds (``ECO_ROUNDS`` in ``flow.mk``) are seven: the detours
+and the BIST mode's slew at the slow corner (its nets to the SRAMs are
+constant in the functional mode, where repair passes them by); hold at the
+fast corner in the functional and the scan mode; slew, setup and hold in the
+functional mode at the slow corner; the SRAM nets, the skew, setup and hold
+at the slow corner; and hold at the fast corner in both modes again. Run 029
+had no scan round and missed scan hold by 0.66 ns at the slow corner, from
+``host_rx_data[4]`` to its capture register.
 
 GDS
 ---
@@ -592,39 +605,32 @@ before that band.
 Status of the flow
 ------------------
 
-The fifth pass (run 030) took run 028's scan database (RTL of commit
-0a55062) through the clock tree, global route, route, ECO and GDS stages of
-commits ec6984e and 2a00c22 at eight threads, and had the whole sign-off.
-Run 031 took run 030's routed database through the ECO stage of commit
-c58f735, whose rounds route only the nets they change on parasitics scaled
-to the sign-off's corners, to GDS, and had the sign-off's slack, clocks
-and electrical checks only. Runs 028 and 029 are
-described in their record.
+The sixth pass (run 034) took run 030's routed database (RTL of commit
+0a55062; clock tree, global route and route of commits ec6984e and 2a00c22,
+eight threads) through the seven ECO rounds of commit 2b96928 to GDS, and
+had the whole sign-off. Its first four rounds are run 033's (commit
+b4104d7), copied; the record of runs 032 to 034 says why that is the same
+result. Runs 028 to 031 are described in their records.
 
 =========================================== ======================= =======================
-figure                                      run 029                 run 030
+figure                                      run 030                 run 034
 =========================================== ======================= =======================
-after the tree, every mode, slow and fast   met but scan slow hold  met (worst +0.030 ns,
-                                            (-0.07 ns)              scan slow hold)
-global route overflow                       10 without capacity, 75 10 without capacity, 78
-                                            on tracks               on tracks
-detailed route                              0 violations; 1 after   0 violations; 0 after
-                                            the ECO route           the ECO route
-timing on extracted parasitics, slow        setup -0.581 ns, hold   setup -1.126 ns, hold
-(nominal RC)                                -0.131 ns               -0.130 ns
-sign-off, setup, func slow                  -0.92 ns                -1.66 ns
-sign-off, hold, worst                       -0.66 ns (scan, at a    -0.24 ns (fast)
-                                            receive port)
-sign-off LVS, antennas, parasitics          one short, one open;    pass
-                                            3 antenna nets
-sign-off DRC                                not run                 clean
+global route overflow                       10 without capacity, 78 the same route
+                                            on tracks
+detailed route                              0 violations; 0 after   0 violations; 0 after
+                                            the ECO route           each of 7 ECO routes
+flow timing, slow (run 030 nominal RC, run  setup -1.126 ns, hold   setup +0.046 ns, hold
+034 scaled as the sign-off)                 -0.130 ns               +0.059 ns
+sign-off, setup, func slow                  -1.66 ns                +0.046 ns
+sign-off, hold, worst                       -0.24 ns (fast)         +0.051 ns
+sign-off, clock slew                        185 ps at one pin       met
+sign-off, SRAM pin slew and capacitance     0.66 ns, 88.8 fF        0.6275 ns at one pin;
+                                                                    capacitance met
+sign-off LVS, antennas, parasitics          pass                    pass
+sign-off DRC                                clean                   clean (63 minutes)
+electromigration (own check)                1.318, 14 segments      1.265, 4 segments
+final cells                                 57,787, 936,031 um2     57,826, 938,054 um2
 =========================================== ======================= =======================
-
-The sign-off's timing checks on run 031 read setup -0.527 ns (TNS
--12.0 ns), as the flow's scaled extraction does, and hold met in every mode
-and at every corner, against run 030's -1.66 and -0.24 ns; slew at receive
-bank 1's BIST inputs and one register's clock slew remain. The causes and what follows are in the records of runs 025
-to 030.
 
 Floorplan check
 ---------------

@@ -24,3 +24,6 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 029,2026-12-21,8e256cb (run 028's clock tree),GDS and sign-off without DRC,-0.581,-10.8,-0.131,85,1,936775,global route with hold one corner a session (10 overflow without capacity and 75 on tracks); router 0 violations; two ECO rounds (fast hold; slow design setup hold) then one full route ending at 1 Metal5 short over replay bank 3; extracted slow setup and hold shown; fast hold -0.116; sign-off setup -0.92 ns; recovery met; scan hold -0.66 ns; antennas 3 nets; LVS one short and one open
 030,2026-12-21,ec6984e + 2a00c22 (run 028's scan database),GDS and whole sign-off,-1.126,-115.3,-0.286,88,0,936031,"Metal5 blocked over the SRAMs; core_clk trunk buffers; 431 voted-copy buffers; 10 overflow without capacity and 78 on tracks; router 0 violations and 0 after the ECO route; ECO rounds func fast hold, scan slow and fast hold, bist slow slew, then func slow and a full route; extracted (nominal) slow setup and fast hold shown; sign-off setup -1.66 ns, hold -0.24 ns, clock slew 185 ps at one pin; DRC, LVS, antennas, parasitics pass"
 031,2026-12-21,c58f735 (run 030's routed database),GDS; sign-off of slack clocks and electrical only,-0.527,-12.0,0.051,n/a,n/a,n/a,"ECO rounds bist slow slew, func fast hold, scan fast hold, func slow slew setup hold; each extracted with the sign-off's RC scaling in its own session and routing only its changed nets (0 violations each); sign-off setup -0.5268 ns (91 endpoints) as the flow read it, hold met in every mode and corner (+0.051), clock slew 202 ps at one pin, BIST input slew 2.42 ns at receive bank 1; DRC and LVS not run"
+032,2026-12-22,uncommitted precursor of b4104d7 with the threshold at 1200 um (run 030's routed database),ECO round 1 (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"detours step planned 300 repeaters on about 250 nets and moved one clock sink; the round's detailed route went from 11531 violations to 76 and then stayed between 123 and 194 Metal4 shorts; stopped in its 20th iteration after 40 minutes; the threshold became 2500 um"
+033,2026-12-22,b4104d7 (run 030's routed database),GDS; sign-off stopped during DRC,-0.259,-1.36,0.049,n/a,n/a,n/a,"four rounds: bist slow detours (14 repeaters on the 3 BIST nets to receive bank 1; one clock sink moved) and design, func and scan fast hold, func slow design setup hold with the extraction read again between passes; 0 violations after each ECO route; sign-off setup -0.259 ns (18 endpoints), hold met, clock slew met; slew at 5 SRAM data inputs up to 0.658 ns; A_DOUT[50] 67.95 fF; its sign-off was stopped after 33 minutes and not recorded"
+034,2026-12-22,2b96928 (run 033's four round databases),GDS and whole sign-off,0.046,0,0.051,88,0,938054,"three more rounds: func slow sramnets (45 repeaters) skew (17 clock pins on 13 leaves) setup hold, func fast hold (12 buffers), scan fast hold (none); 0 violations after each ECO route; sign-off setup +0.046 ns, hold +0.051 ns, clocks met; one SRAM data input at 0.6275 ns of slew (0.5952 allowed); electromigration 1.265 on 4 Metal1 segments (own check)"

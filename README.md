@@ -10,35 +10,32 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 030: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
+![Routed chip of run 034: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
-The picture is the routed GDS of run 030, drawn by `flow/scripts/layout_picture.py`;
-no signal crosses an SRAM any more. Its first global route's congestion is in
-`doc/orizaba_congestion.png` (`flow/scripts/congestion_picture.py`) and its VSS
-drop at the workload, fed from the ten core pads, in `doc/orizaba_ir_vss.png`
-(`flow/scripts/ir_picture.py`), from the sign-off's drop analysis of run 030.
+The picture is the routed GDS of run 034, drawn by `flow/scripts/layout_picture.py`;
+no signal crosses an SRAM. Its first global route, shared with run 030, is in
+`doc/orizaba_congestion.png` (`flow/scripts/congestion_picture.py`, drawn on
+run 030), and its VSS drop at the workload, fed from the ten core pads, in
+`doc/orizaba_ir_vss.png` (`flow/scripts/ir_picture.py`), from the sign-off's
+drop analysis of run 034.
 Run 024's congestion, with the SRAM column flush with the core's west edge,
 is in `doc/orizaba_congestion_flush.png`, and run 022's in
 `doc/orizaba_congestion_fences.png`.
 
-**Status: not signed off.** The fifth pass (run 030) took run 028's scan
-database (RTL of commit 0a55062) to a sealed and filled GDS, and the whole
-sign-off ran on it and is recorded in `runs/signoff.csv`: LVS, antennas,
+**Status: not signed off.** The sixth pass (run 034) took run 030's routed
+database (RTL of commit 0a55062) through the seven ECO rounds of commit
+2b96928 to a sealed and filled GDS, and the whole sign-off ran on it and is
+recorded in `runs/signoff.csv`. Setup and hold are met in every mode and at
+every corner (setup +0.046 ns at the slow corner, hold +0.051 ns), and so are
+the clock checks. The verdict is `SIGNOFF OPEN`: 26 checks pass, DRC among
+them (863 KLayout rules and the density deck, no waiver), with LVS, antennas,
 parasitics, IR drop, power, equivalence, gate-level simulation, crossings,
-the bench, coverage and mutants pass, and DRC is clean (863 rules and the
-density deck, no waiver). The Metal5 short and
-the unreached antenna diode of runs 028 and 029 are gone. Timing does not
-close: setup misses by 1.66 ns at the slow corner (821 endpoints, from the
-decoder's output tag into the scrub capture), hold by up to 0.24 ns at the
-fast corner, slew and capacitance at a few SRAM pins, and clock slew at one
-register (185 ps, 150 allowed). The flow's
-extraction now matches the sign-off's (capacitance scaled by 1.12 at the
-slow corner), and its ECO rounds route only the nets they change; run 031
-took run 030's routed database through them to GDS. The sign-off's timing
-checks alone on run 031 read setup -0.53 ns (91 endpoints) and hold met in
-every mode and at every corner; slew at receive bank 1's BIST inputs and one
-register's clock slew remain, and DRC and LVS were not run on it. Every miss
-stands in `signoff/pending` with its figure and cause.
+the bench, coverage and mutants. One SRAM data input misses its slew
+limit at the slow corner (0.6275 ns, 0.5952 allowed), our own
+electromigration check fails on four Metal1 rail segments, the sign-off's
+top-layer rule stays a `tool:` row, and one locked goal misstates the
+specification. Every miss stands in `signoff/pending` with its figure and
+cause.
 
 ## RTL freeze
 
@@ -59,31 +56,31 @@ run 021 from the RTL before the freeze.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 030 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 030 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 030 |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 030 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 034 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 034 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 034 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 034 |
 | logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,049 at W = 16 | synthesis, run 028 |
 | cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | floorplan, run 028 |
-| final cell area (all cells but fill) | | 936,031 um2, 57,787 cells | own check `utilization`, run 030 |
+| final cell area (all cells but fill) | | 938,054 um2, 57,826 cells | own check `utilization`, run 034 |
 | SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 028 |
-| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 030 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 034 |
 | core (L), die | set at RTL freeze | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | run 028 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | -1.66 ns, 821 endpoints (decoder output tag to the scrub capture); recovery met | sign-off, run 030 |
-| hold, every corner | WNS >= 0 | -0.18 ns slow, -0.22 ns typical, -0.24 ns fast (30, 112 and 195 endpoints), the same in scan | sign-off, run 030 |
-| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 030 |
-| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 030 |
-| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 030 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 030 |
-| global route overflow | 0 | 78 on tracks, 10 without capacity (channel between replay banks 2 and 3, and one net over replay bank 3's corner) | run 030 |
-| detailed route violations | 0 | 0, and 0 after the ECO route | run 030 |
-| power at the workload | | 114.4 mW (clock 31.3 mW) | sign-off, run 030 |
-| static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 030 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.318, 14 Metal1 rail segments | own check, run 030 |
-| LVS | clean | clean (24 of 24 items) | sign-off, run 030 |
-| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 030 |
-| antennas | clean | clean | sign-off, run 030 |
-| clock port skew | 0.5 ns, 1.5 ns in scan | met in every mode and corner (host receive port registers 0.47 ns from their mean at the slow corner); clock slew 185 ps at one register clock pin (150 ps allowed) | sign-off, run 030 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns (func and bist); recovery met | sign-off, run 034 |
+| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 034 |
+| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 034 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 034 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 034 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 034 |
+| global route overflow | 0 | 78 on tracks, 10 without capacity (channel between replay banks 2 and 3, and one net over replay bank 3's corner) | run 030, whose global and detailed route run 034 keeps |
+| detailed route violations | 0 | 0 after the route and after each of the seven ECO routes | run 034 |
+| power at the workload | | 114.5 mW (clock 31.4 mW) | sign-off, run 034 |
+| static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 034 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.265, 4 Metal1 rail segments | own check, run 034 |
+| LVS | clean | clean (24 of 24 items) | sign-off, run 034 |
+| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 034 |
+| antennas | clean | clean | sign-off, run 034 |
+| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 034 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
@@ -129,20 +126,16 @@ thread count (default 4).
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. The main ones:
 
-* Setup at the slow corner (run 030: -1.66 ns, from the decoder's output tag
-  into the scrub capture) and hold at every corner (up to -0.24 ns). Until
-  run 030 the ECO stage repaired on nominal parasitics, 12% light of the
-  sign-off's slow corner, and then routed the whole design again, which
-  undid much of the repair; both are fixed in the flow (run 031).
-* Slew at a few SRAM data inputs and capacitance at two SRAM outputs, left
-  by the last full reroute.
-* Clock slew at one register, which the clock tree stage hung on a leaf
-  across two SRAMs by straight distance.
+* Slew at one SRAM data input (replay bank 3's `A_DIN[28]`, 0.6275 ns at
+  the slow corner), on a 1,146 um net just under the length from which the
+  ECO stage puts a repeater on a net into an SRAM.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d on runs 028 to 030), and our own check `routing_layers`,
+  signoff 1.6d on runs 028 to 034), and our own check `routing_layers`,
   which reads the routed DEF, stands in for it.
-* Electromigration on Metal1 rails by the host receive clock's buffers,
-  judged by our own check against derated limits.
+* Electromigration on a Metal1 rail north of receive bank 1, where two
+  `core_clk` `sg13g2_buf_16` clock buffers and two host receive clock
+  buffers share the rail between two strap via stacks, judged by our own
+  check against derated limits.
 * The locked scrub-pass goal is the limit at decoder width 32.
