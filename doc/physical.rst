@@ -522,7 +522,14 @@ slack in its session and -0.527 ns once routed and extracted. Electrical and
 setup repair therefore run in two passes, with the extraction read again
 between them; resized drivers keep their nets' names and get their wires
 back, and only the nets of new buffers stay bare. Pin swaps are left out,
-since they move pins to other nets of the extraction.
+since they move pins to other nets of the extraction. Electrical repair
+fares worse: a net that it looks at loses its parasitics first, then shows no
+violation and counts as repaired unchanged. In run 035 it reported 114 of
+115 slew violations repaired with two cells resized, and replay bank 3's
+``A_DIN[28]`` stayed at 0.63 ns; sizing that net's driver up by one step
+gave 0.413 ns on the same wires. The SRAM pins' slew therefore rests on the
+repeater steps below, and a sizing step against the extraction is still to
+be written.
 
 The first round's ``detours`` step works on the routes themselves
 (``eco_detours.py``). The resizer buffers along Steiner trees that cross the

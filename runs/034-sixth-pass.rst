@@ -208,3 +208,20 @@ database 78 pairs of ``sg13g2_buf_16`` clock buffers stood within 75.6 um of
 each other on rows that share a rail. Spreading such buffers in the clock
 tree stage, or denser via stacks on the rows that border an SRAM, is for the
 next pass; neither was tried here.
+
+Run 035 (probe)
+---------------
+
+Run 035 appended one round, ``func:slow:design+hold``, to run 034's seven on
+the make command line (the round keys took the first seven from run 034's
+databases unchanged). Electrical repair found 115 slew violations against
+its 20% margin and reported 114 nets repaired, with 2 cells resized and one
+buffer; the final database still read 0.63 ns at replay bank 3's
+``A_DIN[28]`` (flow, slow corner). A net that repair looks at loses its
+extracted parasitics first (``EST-0027``), so the net then shows no
+violation and counts as repaired unchanged. In a session on run 034's final
+database with its slow extraction, ``replace_cell`` of the net's driver
+``wire8918`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` gave 0.413 ns at the
+pin on the same wires, and ``sg13g2_buf_16`` 0.337 ns. Sizing drivers up
+against the extraction, without the resizer's electrical repair, is the fix
+for the next pass; it was not made here, and run 035 is not adopted.

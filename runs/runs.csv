@@ -27,3 +27,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 032,2026-12-22,uncommitted precursor of b4104d7 with the threshold at 1200 um (run 030's routed database),ECO round 1 (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"detours step planned 300 repeaters on about 250 nets and moved one clock sink; the round's detailed route went from 11531 violations to 76 and then stayed between 123 and 194 Metal4 shorts; stopped in its 20th iteration after 40 minutes; the threshold became 2500 um"
 033,2026-12-22,b4104d7 (run 030's routed database),GDS; sign-off stopped during DRC,-0.259,-1.36,0.049,n/a,n/a,n/a,"four rounds: bist slow detours (14 repeaters on the 3 BIST nets to receive bank 1; one clock sink moved) and design, func and scan fast hold, func slow design setup hold with the extraction read again between passes; 0 violations after each ECO route; sign-off setup -0.259 ns (18 endpoints), hold met, clock slew met; slew at 5 SRAM data inputs up to 0.658 ns; A_DOUT[50] 67.95 fF; its sign-off was stopped after 33 minutes and not recorded"
 034,2026-12-22,2b96928 (run 033's four round databases),GDS and whole sign-off,0.046,0,0.051,88,0,938054,"three more rounds: func slow sramnets (45 repeaters) skew (17 clock pins on 13 leaves) setup hold, func fast hold (12 buffers), scan fast hold (none); 0 violations after each ECO route; sign-off setup +0.046 ns, hold +0.051 ns, clocks met; one SRAM data input at 0.6275 ns of slew (0.5952 allowed); electromigration 1.265 on 4 Metal1 segments (own check)"
+035,2026-12-22,271fba5 with ECO_ROUNDS plus func:slow:design+hold (run 034's seven round databases),GDS; no sign-off,0.046,0,0.051,n/a,n/a,n/a,"probe: an eighth round of electrical repair at the slow corner found 115 slew violations against the 20% margin and reported 114 nets repaired with 2 cells resized and 1 buffer; routed 0 violations; replay bank 3 A_DIN[28] still 0.63 ns (flow, slow); not adopted"
