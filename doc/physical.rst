@@ -527,9 +527,13 @@ fares worse: a net that it looks at loses its parasitics first, then shows no
 violation and counts as repaired unchanged. In run 035 it reported 114 of
 115 slew violations repaired with two cells resized, and replay bank 3's
 ``A_DIN[28]`` stayed at 0.63 ns; sizing that net's driver up by one step
-gave 0.413 ns on the same wires. The SRAM pins' slew therefore rests on the
-repeater steps below, and a sizing step against the extraction is still to
-be written.
+gave 0.413 ns on the same wires. The ``sizeup`` step does that: each pin
+over its slew or capacitance limit on the round's extraction gets its
+driver sized up within its equivalent cells, up to three steps, judged each
+time on the extracted wires, which ``replace_cell`` keeps. It was tried in a
+session on run 034's final database (it sized ``wire8918`` up to
+``sg13g2_buf_8`` and left no pin over its limit) but is in no default round
+yet, so the default flow still builds run 034.
 
 The first round's ``detours`` step works on the routes themselves
 (``eco_detours.py``). The resizer buffers along Steiner trees that cross the

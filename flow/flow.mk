@@ -159,7 +159,8 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 	tail -5 $(FLOW_BUILD)/route/antenna.rpt
 
 # ECO rounds on the routed database, each in one mode at one corner, on extracted parasitics scaled to the
-# sign-off's RC corner: for example func:slow:design+setup or func:fast:hold. Each round extracts in a
+# sign-off's RC corner: for example func:slow:design+setup or func:fast:hold (steps: detours, sramnets,
+# design, skew, setup, hold, sizeup; eco_repair.tcl describes each). Each round extracts in a
 # session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says why). The
 # default: repeaters along the nets that the router took round the SRAMs and clock sinks moved off such
 # leaves (eco_detours.py), the BIST mode's slew and capacitance at the slow corner (the BIST nets to the SRAMs are

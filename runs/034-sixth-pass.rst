@@ -222,6 +222,8 @@ extracted parasitics first (``EST-0027``), so the net then shows no
 violation and counts as repaired unchanged. In a session on run 034's final
 database with its slow extraction, ``replace_cell`` of the net's driver
 ``wire8918`` from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` gave 0.413 ns at the
-pin on the same wires, and ``sg13g2_buf_16`` 0.337 ns. Sizing drivers up
-against the extraction, without the resizer's electrical repair, is the fix
-for the next pass; it was not made here, and run 035 is not adopted.
+pin on the same wires, and ``sg13g2_buf_16`` 0.337 ns. Run 035 is not
+adopted. The ``sizeup`` step that came of it sizes such drivers up against
+the extraction; in a session on run 034's final database it sized
+``wire8918`` up to ``sg13g2_buf_8`` and left no pin over its limit. It has
+not run in a routed round.

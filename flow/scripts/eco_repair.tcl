@@ -96,6 +96,67 @@ proc delay_failing_captures {} {
     puts "skew: [llength [concat {*}[dict values $leaves]]] clock pins on [dict size $leaves] leaf nets delayed"
 }
 
+# SIZING AGAINST THE EXTRACTION (the sizeup step)
+# Each input pin over its slew limit, and each driver over its capacitance limit, on this round's
+# extraction gets its net's driver sized up one step within the driver's equivalent cells, up to three
+# steps; replace_cell keeps the net's extracted parasitics, so each step is judged on the routed wires.
+# The resizer's electrical repair cannot serve here: a net that it judges loses its parasitics first
+# and then counts as repaired unchanged (run 035: 114 of 115 slew violations "repaired" with two cells
+# resized; replay bank 3's A_DIN[28] stayed at 0.63 ns, and one step up on its driver gave 0.413 ns).
+# The pads' board-facing pins are left out: the sign-off does not judge their slew. Tried in a session on
+# run 034's final database and slow extraction (it sized wire8918 up to sg13g2_buf_8 and left no pin
+# over its limit), not yet in a routed round.
+proc electrical_violators {} {
+    set pins {}
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    foreach line [split [sta::redirect_string_end] "\n"] {
+        if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]
+            && ![string match sg13g2_IOPad* [get_property [get_cells -of_objects [sta::find_pin $pin]] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+proc size_up_drivers {} {
+    set sized 0
+    for {set step 1} {$step <= 3} {incr step} {
+        set drivers {}
+        foreach name [electrical_violators] {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} continue
+            set inst [get_cells -of_objects $driver]
+            if {![string match sg13g2_* [get_property $inst ref_name]] || [string match sg13g2_IOPad* [get_property $inst ref_name]]} continue
+            dict set drivers [get_full_name $inst] $inst
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            set cell [get_lib_cells -of_objects $inst]
+            set area [get_property $cell area]
+            set bigger {}
+            set family [regsub {_[0-9]+$} [get_name $cell] ""]
+            foreach other [get_lib_cells -quiet */${family}_*] {
+                if {![regexp "^${family}_\\d+\$" [get_name $other]] || ![sta::equiv_cells $cell $other]} continue
+                if {[get_property $other dont_use]} continue
+                set other_area [get_property $other area]
+                if {$other_area > $area} { lappend bigger [list $other_area [get_name $other]] }
+            }
+            if {![llength $bigger]} continue
+            set next [lindex [lsort -real -index 0 $bigger] 0 1]
+            replace_cell $inst $next
+            puts "sizeup: $name [get_property $cell name] -> $next"
+            incr changed
+        }
+        incr sized $changed
+        if {!$changed} break
+    }
+    puts "sizeup: $sized drivers sized up, [llength [electrical_violators]] pins still over their limits"
+}
+
 # Nets that repair changes lose their extracted parasitics and get none in their place (EST-0027: no
 # estimate is set up beside the extraction), so repair judges them as bare pins. On run 031 the last
 # round's setup repair read +0.051 ns in its session and -0.527 ns once routed and extracted. Each repair
@@ -129,6 +190,7 @@ foreach step $::env(ECO_STEPS) {
         }
         hold { repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 }
         skew { delay_failing_captures; read_round_parasitics }
+        sizeup { size_up_drivers }
         default { stop_if 1 "unknown ECO step $step" }
     }
 }
