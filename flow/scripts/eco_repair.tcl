@@ -103,7 +103,7 @@ proc delay_failing_captures {} {
 # The resizer's electrical repair cannot serve here: a net that it judges loses its parasitics first
 # and then counts as repaired unchanged (run 035: 114 of 115 slew violations "repaired" with two cells
 # resized; replay bank 3's A_DIN[28] stayed at 0.63 ns, and one step up on its driver gave 0.413 ns).
-# The pads' board-facing pins are left out: the sign-off does not judge their slew. Tried in a session on
+# Ports and the pads' board-facing pins are left out: the sign-off does not judge their slew. Tried in a session on
 # run 034's final database and slow extraction (it sized wire8918 up to sg13g2_buf_8 and left no pin
 # over its limit), not yet in a routed round.
 proc electrical_violators {} {
@@ -111,10 +111,14 @@ proc electrical_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
     foreach line [split [sta::redirect_string_end] "\n"] {
-        if {[regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]
-            && ![string match sg13g2_IOPad* [get_property [get_cells -of_objects [sta::find_pin $pin]] ref_name]]} {
-            lappend pins $pin
-        }
+        if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+        # Ports and the pads' pins are the board's side.
+        set object [sta::find_pin $pin]
+        if {$object eq "NULL"} continue
+        set inst [get_cells -quiet -of_objects $object]
+        if {[llength $inst] != 1 || [catch {get_property $inst ref_name} master]} continue
+        if {[string match sg13g2_IOPad* $master]} continue
+        lappend pins $pin
     }
     return [lsort -unique $pins]
 }
