@@ -532,8 +532,10 @@ over its slew or capacitance limit on the round's extraction gets its
 driver sized up within its equivalent cells, up to three steps, judged each
 time on the extracted wires, which ``replace_cell`` keeps. It was tried in a
 session on run 034's final database (it sized ``wire8918`` up to
-``sg13g2_buf_8`` and left no pin over its limit) but is in no default round
-yet, so the default flow still builds run 034.
+``sg13g2_buf_8`` and left no pin over its limit), and in run 036, a round
+appended to run 034's on the make command line, after which the sign-off's
+electrical check found no pin over its limit (its DRC and LVS were not run).
+It is in no default round yet, so the default flow still builds run 034.
 
 The first round's ``detours`` step works on the routes themselves
 (``eco_detours.py``). The resizer buffers along Steiner trees that cross the

@@ -225,5 +225,31 @@ database with its slow extraction, ``replace_cell`` of the net's driver
 pin on the same wires, and ``sg13g2_buf_16`` 0.337 ns. Run 035 is not
 adopted. The ``sizeup`` step that came of it sizes such drivers up against
 the extraction; in a session on run 034's final database it sized
-``wire8918`` up to ``sg13g2_buf_8`` and left no pin over its limit. It has
-not run in a routed round.
+``wire8918`` up to ``sg13g2_buf_8`` and left no pin over its limit. Its first
+routed round, run 036 below, stopped once on a port among the violators
+(``STA-2201``), which the step now leaves out (commit bd6820d).
+
+Run 036 (probe)
+---------------
+
+Run 036 appended ``func:slow:sizeup+hold`` to run 034's seven rounds on the
+make command line, with the round keys of the first seven written by hand
+for the later script, whose new step those rounds do not use. The step sized
+18 drivers up (``wire8918`` to ``sg13g2_buf_8``, ``wire9009`` to
+``sg13g2_buf_16``, and voted-copy and fanout buffers), against the ECO
+session's own 0.75 ns slew cap as well as the pins' limits; 135 pins stayed
+over that cap, none over a limit that the sign-off judges. The 36 changed
+nets routed to 0 violations, with three antenna nets repaired in one round.
+The flow read setup +0.045 ns, hold +0.054 ns slow and +0.051 ns fast, and
+no electrical miss. The sign-off's slack, clocks and electrical checks alone
+(``--only slack,clocks,electrical``) read::
+
+    FAIL  electrical   28 of 29 items passed, 108 s
+            fail pending/*: nothing fails under the pending row orizaba:electrical: remove the row
+    PASS  slack        60 of 60 items passed, 108 s
+    PASS  clocks       33 of 33 items passed, 211 s
+    figures: period_ns=7.5 setup_slack_ns=0.044935 hold_slack_ns=0.050835
+
+so the last SRAM pin is within its limit. DRC, LVS and the other checks were
+not run on run 036, and the round is not in the default ``ECO_ROUNDS``: the
+default flow builds run 034, whose whole sign-off is the recorded one.

@@ -28,3 +28,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 033,2026-12-22,b4104d7 (run 030's routed database),GDS; sign-off stopped during DRC,-0.259,-1.36,0.049,n/a,n/a,n/a,"four rounds: bist slow detours (14 repeaters on the 3 BIST nets to receive bank 1; one clock sink moved) and design, func and scan fast hold, func slow design setup hold with the extraction read again between passes; 0 violations after each ECO route; sign-off setup -0.259 ns (18 endpoints), hold met, clock slew met; slew at 5 SRAM data inputs up to 0.658 ns; A_DOUT[50] 67.95 fF; its sign-off was stopped after 33 minutes and not recorded"
 034,2026-12-22,2b96928 (run 033's four round databases),GDS and whole sign-off,0.046,0,0.051,88,0,938054,"three more rounds: func slow sramnets (45 repeaters) skew (17 clock pins on 13 leaves) setup hold, func fast hold (12 buffers), scan fast hold (none); 0 violations after each ECO route; sign-off setup +0.046 ns, hold +0.051 ns, clocks met; one SRAM data input at 0.6275 ns of slew (0.5952 allowed); electromigration 1.265 on 4 Metal1 segments (own check)"
 035,2026-12-22,271fba5 with ECO_ROUNDS plus func:slow:design+hold (run 034's seven round databases),GDS; no sign-off,0.046,0,0.051,n/a,n/a,n/a,"probe: an eighth round of electrical repair at the slow corner found 115 slew violations against the 20% margin and reported 114 nets repaired with 2 cells resized and 1 buffer; routed 0 violations; replay bank 3 A_DIN[28] still 0.63 ns (flow, slow); not adopted"
+036,2026-12-22,bd6820d with ECO_ROUNDS plus func:slow:sizeup+hold (run 034's seven round databases),GDS; sign-off of slack clocks and electrical only,0.045,0,0.051,n/a,n/a,n/a,"probe: an eighth round with the sizeup step sized 18 drivers up one to three steps (wire8918 to sg13g2_buf_8) and routed 36 changed nets to 0 violations; sign-off setup +0.0449 ns, hold +0.0508 ns, clocks met, and no pin over its slew or capacitance limit (electrical failed only on its stale pending row); DRC, LVS and the other checks not run; not yet in the default rounds"

@@ -128,7 +128,9 @@ without a colon. The main ones:
 
 * Slew at one SRAM data input (replay bank 3's `A_DIN[28]`, 0.6275 ns at
   the slow corner), on a 1,146 um net just under the length from which the
-  ECO stage puts a repeater on a net into an SRAM.
+  ECO stage puts a repeater on a net into an SRAM. A round with the new
+  `sizeup` step cleared it in run 036, whose sign-off covered only slack,
+  clocks and electrical; the round is not yet in the default flow.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
