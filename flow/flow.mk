@@ -169,11 +169,13 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # scan mode (run 029 missed scan hold by 0.66 ns from host_rx_data[4]), then electrical, setup and hold
 # repair in the functional mode at the slow corner; then repeaters on the long nets into and out of the
 # SRAMs (sramnets), later clocks for failing registers with time to
-# spare after them, setup and hold at the slow corner, and hold at the fast corner in both modes again.
+# spare after them, setup and hold at the slow corner, and hold at the fast corner in both modes again;
+# last, drivers of pins still over their slew or capacitance limits on the extraction sized up (sizeup),
+# since electrical repair counts a net that it has stripped of its parasitics as repaired (run 035).
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
 ECO_ROUNDS ?= bist:slow:detours+design func:fast:hold scan:fast:hold func:slow:design+setup+hold \
-	func:slow:sramnets+skew+setup+hold func:fast:hold scan:fast:hold
+	func:slow:sramnets+skew+setup+hold func:fast:hold scan:fast:hold func:slow:sizeup+hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to
