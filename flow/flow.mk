@@ -36,7 +36,7 @@ GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scr
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
 ECO_INPUTS := flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/antennas.tcl \
-	flow/scripts/extract.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_detours.py flow/scripts/rebuffer_chains.tcl \
+	flow/scripts/extract.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_detours.py flow/scripts/rebuffer_chains.tcl flow/scripts/rail_currents.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 FINAL_INPUTS := $(ROUTE_DB) $(ECO_INPUTS) flow/scripts/final.tcl flow/scripts/final_timing.tcl
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
@@ -160,7 +160,7 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 
 # ECO rounds on the routed database, each in one mode at one corner, on extracted parasitics scaled to the
 # sign-off's RC corner: for example func:slow:design+setup or func:fast:hold (steps: detours, sramnets,
-# design, skew, setup, hold, sizeup; eco_repair.tcl describes each). Each round extracts in a
+# design, skew, setup, hold, sizeup, rails; eco_repair.tcl and rail_currents.tcl describe them). Each round extracts in a
 # session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says why). The
 # default: repeaters along the nets that the router took round the SRAMs and clock sinks moved off such
 # leaves (eco_detours.py), the BIST mode's slew and capacitance at the slow corner (the BIST nets to the SRAMs are
@@ -171,11 +171,14 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha256
 # SRAMs (sramnets), later clocks for failing registers with time to
 # spare after them, setup and hold at the slow corner, and hold at the fast corner in both modes again;
 # last, drivers of pins still over their slew or capacitance limits on the extraction sized up (sizeup),
-# since electrical repair counts a net that it has stripped of its parasitics as repaired (run 035).
+# since electrical repair counts a net that it has stripped of its parasitics as repaired (run 035);
+# then the clock buffers that overload a Metal1 rail section between two strap via stacks move apart
+# (rails, at the fast corner, whose currents are the highest), and hold is repaired on the new routes.
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
 ECO_ROUNDS ?= bist:slow:detours+design func:fast:hold scan:fast:hold func:slow:design+setup+hold \
-	func:slow:sramnets+skew+setup+hold func:fast:hold scan:fast:hold func:slow:sizeup+hold
+	func:slow:sramnets+skew+setup+hold func:fast:hold scan:fast:hold func:slow:sizeup+hold \
+	func:fast:rails func:fast:hold scan:fast:hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to

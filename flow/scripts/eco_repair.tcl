@@ -2,6 +2,7 @@ set start_database $::env(ECO_IN)
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 source flow/scripts/rebuffer_chains.tcl
+source flow/scripts/rail_currents.tcl
 set block [ord::get_db_block]
 set reports $build/final
 set mode $::env(MODE)
@@ -195,6 +196,7 @@ foreach step $::env(ECO_STEPS) {
         hold { repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 }
         skew { delay_failing_captures; read_round_parasitics }
         sizeup { size_up_drivers }
+        rails { spread_rail_currents }
         default { stop_if 1 "unknown ECO step $step" }
     }
 }
