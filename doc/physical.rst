@@ -535,7 +535,7 @@ session on run 034's final database (it sized ``wire8918`` up to
 ``sg13g2_buf_8`` and left no pin over its limit), and in run 036, a round
 appended to run 034's on the make command line, after which the sign-off's
 electrical check found no pin over its limit (its DRC and LVS were not run).
-It is in no default round yet, so the default flow still builds run 034.
+It is the eighth default round since commit eea9f8d.
 
 The first round's ``detours`` step works on the routes themselves
 (``eco_detours.py``). The resizer buffers along Steiner trees that cross the
@@ -573,14 +573,43 @@ and their clock pins: the scrub capture registers were clocked 0.6 ns ahead
 of the decoder's output registers that launch into them, and setup repair,
 which by then only resized, stopped at -0.33 ns in run 033.
 
-The default rounds (``ECO_ROUNDS`` in ``flow.mk``) are seven: the detours
+The ``rails`` step (``rail_currents.tcl``) works on the current in the
+Metal1 rails. A row's cells draw their current through the rails at its
+edges, and a rail reaches the grid only at the via stacks under the
+TopMetal1 straps of its net, 75.6 um apart, so the rail next to a stack
+carries the share of its section's current that flows to that stack (a
+cell at x between stacks at a and b sends (b - x) / (b - a) of it to a; a
+piece that ends at an SRAM's edge beyond its last stack sends all of it to
+that stack). On run 034 our electromigration check found 1.265 times its
+limit on the VSS rail north of receive bank 1, at (953.9, 1262.5) um, where
+two ``core_clk`` ``sg13g2_buf_16`` buffers of the tree's eighth level
+(``clkbuf_8_149__f`` and ``clkbuf_8_151__f``, 92 and 103 uW at the power
+workload) stand in one section and drive leaf buffers south of the bank,
+round it. The step takes each clock cell's power at the round's corner over
+its supply as its current (the fast corner, whose higher supply overstates
+the typical one); with the timer's default activity on the data cells, 212
+section ends read over the budget, far from the check's figures, so data
+cells are left out. The budget is 80% of the check's own limit (1 mA per um
+of the technology LEF x 0.44 um x 70% x 0.5 derating to 125 C / 1.25, so
+98.6 uA). For each section end over it, the cell that gives that end the
+most current, if it draws 20 uW or more, moves to the nearest free site
+within 60 um where every section it then feeds stays within the budget. On
+run 036's final database the estimate found five ends over (119.5 uA at
+most, at the stack at x = 885.6 um on y = 1262.5 um); in a session the step
+moved ``clkbuf_8_149__f`` (78.4 uA) to (912.96, 1292.76) um,
+``clkbuf_8_145__f`` (67.2 uA) to (823.20, 1273.86) um and one BIST clock
+driver of receive bank 1 (46.8 uA) by 13 um, and then found none over.
+
+The default rounds (``ECO_ROUNDS`` in ``flow.mk``) are eleven: the detours
 and the BIST mode's slew at the slow corner (its nets to the SRAMs are
 constant in the functional mode, where repair passes them by); hold at the
 fast corner in the functional and the scan mode; slew, setup and hold in the
 functional mode at the slow corner; the SRAM nets, the skew, setup and hold
-at the slow corner; and hold at the fast corner in both modes again. Run 029
-had no scan round and missed scan hold by 0.66 ns at the slow corner, from
-``host_rx_data[4]`` to its capture register.
+at the slow corner; hold at the fast corner in both modes again; the
+``sizeup`` step and hold at the slow corner; and the ``rails`` step at the
+fast corner, followed by hold at the fast corner in both modes on the new
+clock routes. Run 029 had no scan round and missed scan hold by 0.66 ns at
+the slow corner, from ``host_rx_data[4]`` to its capture register.
 
 GDS
 ---
