@@ -29,3 +29,6 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 034,2026-12-22,2b96928 (run 033's four round databases),GDS and whole sign-off,0.046,0,0.051,88,0,938054,"three more rounds: func slow sramnets (45 repeaters) skew (17 clock pins on 13 leaves) setup hold, func fast hold (12 buffers), scan fast hold (none); 0 violations after each ECO route; sign-off setup +0.046 ns, hold +0.051 ns, clocks met; one SRAM data input at 0.6275 ns of slew (0.5952 allowed); electromigration 1.265 on 4 Metal1 segments (own check)"
 035,2026-12-22,271fba5 with ECO_ROUNDS plus func:slow:design+hold (run 034's seven round databases),GDS; no sign-off,0.046,0,0.051,n/a,n/a,n/a,"probe: an eighth round of electrical repair at the slow corner found 115 slew violations against the 20% margin and reported 114 nets repaired with 2 cells resized and 1 buffer; routed 0 violations; replay bank 3 A_DIN[28] still 0.63 ns (flow, slow); not adopted"
 036,2026-12-22,bd6820d with ECO_ROUNDS plus func:slow:sizeup+hold (run 034's seven round databases),GDS; sign-off of slack clocks and electrical only,0.045,0,0.051,n/a,n/a,n/a,"probe: an eighth round with the sizeup step sized 18 drivers up one to three steps (wire8918 to sg13g2_buf_8) and routed 36 changed nets to 0 violations; sign-off setup +0.0449 ns, hold +0.0508 ns, clocks met, and no pin over its slew or capacitance limit (electrical failed only on its stale pending row); DRC, LVS and the other checks not run; not yet in the default rounds"
+037,2026-12-22,eea9f8d (run 036's databases),whole sign-off (cut off),0.045,0,0.051,n/a,n/a,n/a,"the machine was shut down while the whole sign-off of run 036's GDS ran its DRC; nothing recorded"
+038,2026-12-22,2762f60 (run 036's eight round databases),ECO round 11 (cut off),n/a,n/a,n/a,n/a,0,n/a,"rounds 1 to 8 reused under keys rewritten for the new ECO inputs (the change adds a step that they do not use); round 9 rails moved 3 clock cells and routed 6 nets to 0 violations; round 10 func fast hold found none; cut off by the machine's shutdown in round 11"
+039,2026-12-22,2762f60 from a clean build on a new machine,GDS; whole sign-off running,0.046,0,0.051,88,0,n/a,"make gds NUM_THREADS=8: 37,049 logic cells; 10 overflow without capacity and 78 on tracks as run 030; 0 violations after the route and each of 11 ECO routes; rails round moved the same 3 cells as in run 038 (5 section ends over 98.6 uA before, 0 after); flow timing slow setup +0.046 hold +0.055, fast hold +0.051 ns"

@@ -37,6 +37,13 @@ top-layer rule stays a `tool:` row, and one locked goal misstates the
 specification. Every miss stands in `signoff/pending` with its figure and
 cause.
 
+Run 039 rebuilt the chip from a clean checkout on a new machine at commit
+2762f60, with eleven ECO rounds, the last three of which move clock buffers
+that overloaded a Metal1 rail north of receive bank 1 and repair hold after
+them (record of runs 037 to 039). The flow read setup +0.046 ns and hold
++0.051 ns on its extraction, with 0 routing violations; its whole sign-off
+was still running when this was written, so the figures below are run 034's.
+
 ## RTL freeze
 
 The RTL was frozen at commit 1083e6d, the last change that the first pass
