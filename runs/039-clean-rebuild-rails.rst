@@ -41,5 +41,21 @@ the same moves as the session probe on run 036's database and run 038, so
 the clean rebuild repeats the earlier runs at eight threads.
 
 The whole sign-off of run 039 (``signoff run signoff/orizaba.toml -j 14
---record``) was started at 14:16; its verdict and our own checks, the
-electromigration check above all, are not in this record yet.
+--record``, signoff 1.6d, 14:16 to 15:17, DRC 58 minutes) ended
+``SIGNOFF OPEN``: 27 checks pass, DRC, LVS, antennas, electrical, slack
+(setup +0.0464 ns, hold +0.0508 ns), clocks, IR and power among them; the
+two open items are the top-layer rule's ``tool:`` row and the scrub goal
+whose locked limit misstates the specification (both in
+``signoff/pending``). Excerpt in ``039-signoff-excerpt.txt``. Our own checks
+(``make own-checks``) all passed on it::
+
+    PASS electromigration: worst 0.874 of 70% of the 125 C limit at 1.25 times the current (Metal1), 0 segments or vias over, 0 errors
+    PASS utilization: 52.0% over the L (52 +- 1) with the 745325 um2 of synthesized cells that sized it; 59.7% with the final 57831 cells of 938308 um2
+    PASS routing_layers: 0 signal wires or vias above Metal5 in 56794 nets and 894171 segments
+
+Electromigration went from 1.265 (run 034, 4 Metal1 segments over) to 0.874
+with no segment over, and the replay bank 3 data input that missed its slew
+limit in run 034 no longer does (the sizeup round). The layout picture in
+``doc/`` was redrawn from run 039's GDS; the IR map was not redrawn this
+session (the drawing script needs OpenROAD's Python, which the session ran
+out of time to set up) and is still run 034's.

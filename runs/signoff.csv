@@ -4,16 +4,16 @@ orizaba,bench_peak_start_ns,23617
 orizaba,bench_rx_flit_cycles,128
 orizaba,bench_scrub_pass_cycles,5457
 orizaba,bench_tx_flit_cycles,128
-orizaba,cell_area_um2,938054
+orizaba,cell_area_um2,938308
 orizaba,core_area_um2,2.81958e+06
 orizaba,die_area_um2,5.8564e+06
 orizaba,excepted_endpoints,4154
 orizaba,exceptions,9
-orizaba,hold_slack_ns,0.050528
+orizaba,hold_slack_ns,0.050835
 orizaba,max_delays_ns,7.5
 orizaba,period_ns,7.5
-orizaba,power_mw,114.522
-orizaba,setup_slack_ns,0.046472
+orizaba,power_mw,114.401
+orizaba,setup_slack_ns,0.046365
 orizaba,synth_cells,47230
 orizaba,timed_endpoints,48078
-orizaba,wire_length_um,4.33798e+06
+orizaba,wire_length_um,4.32412e+06

@@ -10,9 +10,9 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 034: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
+![Routed chip of run 039: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
-The picture is the routed GDS of run 034, drawn by `flow/scripts/layout_picture.py`;
+The picture is the routed GDS of run 039, drawn by `flow/scripts/layout_picture.py`;
 no signal crosses an SRAM. Its first global route, shared with run 030, is in
 `doc/orizaba_congestion.png` (`flow/scripts/congestion_picture.py`, drawn on
 run 030), and its VSS drop at the workload, fed from the ten core pads, in
@@ -22,27 +22,17 @@ Run 024's congestion, with the SRAM column flush with the core's west edge,
 is in `doc/orizaba_congestion_flush.png`, and run 022's in
 `doc/orizaba_congestion_fences.png`.
 
-**Status: not signed off.** The sixth pass (run 034) took run 030's routed
-database (RTL of commit 0a55062) through the seven ECO rounds of commit
-2b96928 to a sealed and filled GDS, and the whole sign-off ran on it and is
-recorded in `runs/signoff.csv`. Setup and hold are met in every mode and at
-every corner (setup +0.046 ns at the slow corner, hold +0.051 ns), and so are
-the clock checks. The verdict is `SIGNOFF OPEN`: 26 checks pass, DRC among
-them (863 KLayout rules and the density deck, no waiver), with LVS, antennas,
-parasitics, IR drop, power, equivalence, gate-level simulation, crossings,
-the bench, coverage and mutants. One SRAM data input misses its slew
-limit at the slow corner (0.6275 ns, 0.5952 allowed), our own
-electromigration check fails on four Metal1 rail segments, the sign-off's
-top-layer rule stays a `tool:` row, and one locked goal misstates the
-specification. Every miss stands in `signoff/pending` with its figure and
-cause.
-
-Run 039 rebuilt the chip from a clean checkout on a new machine at commit
-2762f60, with eleven ECO rounds, the last three of which move clock buffers
-that overloaded a Metal1 rail north of receive bank 1 and repair hold after
-them (record of runs 037 to 039). The flow read setup +0.046 ns and hold
-+0.051 ns on its extraction, with 0 routing violations; its whole sign-off
-was still running when this was written, so the figures below are run 034's.
+**Status: not signed off.** Run 039 rebuilt the chip from a clean checkout
+on a new machine at commit 2762f60 (RTL of commit 0a55062) with eleven ECO
+rounds to a sealed and filled GDS, and the whole sign-off ran on it and is
+recorded in `runs/signoff.csv`. The verdict is `SIGNOFF OPEN`: 27 checks
+pass, among them DRC (no waiver), LVS, antennas, electrical, slack (setup
++0.046 ns at the slow corner, hold +0.051 ns), clocks, IR drop, power,
+equivalence, gate-level simulation, crossings, the bench, coverage and
+mutants, and every one of our own checks passes (electromigration 0.874 of
+its limit). Two items stay open, each in `signoff/pending`: the sign-off's
+top-layer rule, a `tool:` row, and the scrub goal, whose locked limit
+misstates the specification.
 
 ## RTL freeze
 
@@ -63,31 +53,31 @@ run 021 from the RTL before the freeze.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 034 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 034 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 034 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 039 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 039 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 039 |
 | decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 034 |
 | logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,049 at W = 16 | synthesis, run 028 |
 | cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | floorplan, run 028 |
-| final cell area (all cells but fill) | | 938,054 um2, 57,826 cells | own check `utilization`, run 034 |
+| final cell area (all cells but fill) | | 938,308 um2, 57,831 cells | own check `utilization`, run 039 |
 | SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 028 |
-| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 034 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 039 |
 | core (L), die | set at RTL freeze | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | run 028 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns (func and bist); recovery met | sign-off, run 034 |
-| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 034 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns; recovery met | sign-off, run 039 |
+| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 039 |
 | scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 034 |
 | memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 034 |
 | RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 034 |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 034 |
 | global route overflow | 0 | 78 on tracks, 10 without capacity (channel between replay banks 2 and 3, and one net over replay bank 3's corner) | run 030, whose global and detailed route run 034 keeps |
-| detailed route violations | 0 | 0 after the route and after each of the seven ECO routes | run 034 |
-| power at the workload | | 114.5 mW (clock 31.4 mW) | sign-off, run 034 |
+| detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 039 |
+| power at the workload | | 114.4 mW | sign-off, run 039 |
 | static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 034 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | fails: worst 1.265, 4 Metal1 rail segments | own check, run 034 |
-| LVS | clean | clean (24 of 24 items) | sign-off, run 034 |
-| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 034 |
-| antennas | clean | clean | sign-off, run 034 |
-| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 034 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | worst 0.874, no segment or via over | own check, run 039 |
+| LVS | clean | clean (24 of 24 items) | sign-off, run 039 |
+| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 039 |
+| antennas | clean | clean | sign-off, run 039 |
+| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 039 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
@@ -133,18 +123,9 @@ thread count (default 4).
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. The main ones:
 
-* Slew at one SRAM data input (replay bank 3's `A_DIN[28]`, 0.6275 ns at
-  the slow corner), on a 1,146 um net just under the length from which the
-  ECO stage puts a repeater on a net into an SRAM. A round with the new
-  `sizeup` step cleared it in run 036, whose sign-off covered only slack,
-  clocks and electrical; the round is not yet in the default flow.
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d on runs 028 to 034), and our own check `routing_layers`,
+  signoff 1.6d on runs 028 to 039), and our own check `routing_layers`,
   which reads the routed DEF, stands in for it.
-* Electromigration on a Metal1 rail north of receive bank 1, where two
-  `core_clk` `sg13g2_buf_16` clock buffers and two host receive clock
-  buffers share the rail between two strap via stacks, judged by our own
-  check against derated limits.
 * The locked scrub-pass goal is the limit at decoder width 32.
