@@ -647,6 +647,13 @@ before that band.
 Status of the flow
 ------------------
 
+Run 039 rebuilt the chip from a clean checkout at commit 2762f60 (eleven ECO
+rounds, eight threads) and had the whole sign-off: ``SIGNOFF OPEN`` only on
+the top-layer rule's ``tool:`` row and the misstated scrub goal, setup
++0.046 ns, hold +0.051 ns, DRC and LVS clean, electrical met, and
+electromigration at 0.874 of its limit (own check). Its record gives the
+figures; the table below compares the earlier passes.
+
 The sixth pass (run 034) took run 030's routed database (RTL of commit
 0a55062; clock tree, global route and route of commits ec6984e and 2a00c22,
 eight threads) through the seven ECO rounds of commit 2b96928 to GDS, and
