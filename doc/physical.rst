@@ -154,6 +154,38 @@ no rows from the south edge up to receive bank 1's halo, so that its tracks
 carry the nets that go round the column. Run 025 overflowed in four gcells
 on tracks, none without capacity.
 
+The channel between replay banks 2 and 3 is where the remaining overflow
+lies. Every run since run 030 has had the same first global route, with 10
+overflow in gcells without capacity and 78 on tracks (run 040's figures are
+equal). After the repair at global routing the second route, which the
+detailed router follows, reads 20 and 92 in the markers of its congestion
+report (run 040). All of them lie between y = 849.6 and 1000.8 um, that is
+in the channel (868.2 to 989.3 um) and in the gcell rows over the banks'
+edges:
+
+* On tracks, the channel carries 20 to 22 horizontal tracks a gcell, and the
+  demand exceeds that by one to four near its closed west end (x = 425 to
+  580 um) and at its east mouth (x = 1109 to 1195 um). Most of the markers
+  stand in the gcell columns at x = 540, 1145 and 1181 um, which hold the
+  via stacks from the TopMetal1 straps (545.4, 1150.2 and 1188.0 um) down to
+  the Metal1 rails. A stack takes a track on Metal2 to Metal5 in every gcell
+  it passes, and the channel's ends are where its 281 nets run side by side.
+* Without capacity, one net in the first route and three in the second take
+  a path over the east ends of the banks: one over replay bank 2's north-east
+  corner and two over bank 3's south-east corner (second route), where the banks block Metal1 to Metal4 and Metal5 is
+  blocked for signals over every SRAM.
+
+The detailed router takes these nets round the banks and ends with no
+violation, as did each ECO route of run 039, so the overflow is a flow
+figure. It is kept
+in the run table and is not a target. It does leave little room for a later
+ECO near replay bank 3: a buffer or resized cell on a net of the channel's
+east end starts the incremental global route in gcells that are already
+full, so its wires go over the bank corners and the detailed router has to
+detour them round the bank's east end. Such cells are best placed in the
+middle of the channel (x = 620 to 1100 um), where no gcell overflowed, and
+the ECO route's detours and slack checked on the nets of the bank's pins.
+
 Voted lanes
 -----------
 

@@ -69,7 +69,6 @@ run 021 from the RTL before the freeze.
 | memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 034 |
 | RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 034 |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 034 |
-| global route overflow | 0 | 78 on tracks, 10 without capacity (channel between replay banks 2 and 3, and one net over replay bank 3's corner) | run 030, whose global and detailed route run 034 keeps |
 | detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 039 |
 | power at the workload | | 114.4 mW | sign-off, run 039 |
 | static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 034 |
