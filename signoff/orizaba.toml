@@ -2,6 +2,19 @@ include = "signoff/orizaba.limits.toml"
 design = "design.json"
 patience = 4
 
+# Power, IR drop and electromigration are judged over the workload run's peak
+# window, in which both link directions run at full line rate, the scrubber
+# runs and replay bursts follow back to back (the bench prints the window's
+# ends). "-D power_from=throughput_start_ns -D power_to=throughput_end_ns"
+# gives the power of the throughput window instead, for comparison.
+[vars]
+power_from = "peak_start_ns"
+power_to = "peak_end_ns"
+
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/orizaba/synth/orizaba_chip.v"
 odb = "build/orizaba/final/orizaba_chip.odb"
