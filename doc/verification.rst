@@ -164,11 +164,14 @@ runs the same list from ``design.json``.
 ============== ================================================================
 run            what it covers
 ============== ================================================================
-``workload``   the peak workload: full line rate both ways for about 28,000
-               core cycles, a replay burst of 32 flits across slot 127 to 0,
-               two scrub passes over all 128 written slots, every payload once
-               and in order, an empty log and ``alarm`` low; prints the
-               throughput figures
+``workload``   a throughput window of full line rate both ways for about
+               28,000 core cycles, with a replay burst of 32 flits across slot
+               127 to 0 and scrub passes over all 128 written slots, which
+               gives the throughput figures; then the peak window for power,
+               with replay bursts back to back, both directions at full rate
+               and the scrubber running, until two scrub passes end in it;
+               every payload once and in order, an empty log and ``alarm``
+               low; prints what each activity did in each window
 ``errors``     one to four bit errors in header, payload, CRC and check bits
                corrected; five to forty errors, a miscorrection pattern, a
                zero-syndrome flit with a bad CRC, invalid types, reserved bits
