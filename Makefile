@@ -14,7 +14,8 @@ include flow/pinout.mk
 .PHONY: help test ci-signoff decoder-bench link-layer-bench voter-check bench early floorplan-check signoff
 
 help:
-	@echo "make test            the CI set: lock, design, bench, mutants, decoder bench, flow to global placement, early sign-off, floorplan check"
+	@echo "make test            the CI set in three lanes: flow to the scanned placement with the voted-lane tests, early sign-off and floorplan check;"
+	@echo "                     lock, design, bench, coverage and mutants; unit benches and the pinout check (NUM_THREADS is the whole budget, at least 4)"
 	@echo "make bench           the top-level bench on the RTL (all runs)"
 	@echo "make decoder-bench   the decoder's unit bench and its latency"
 	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases"

@@ -103,7 +103,7 @@ sign-off. `make model` also needs `rumur` (Debian package).
 
 | command | what it does |
 |---|---|
-| `make test` | the CI set: lock, design, bench, coverage and mutants through `signoff`, the decoder bench, the link layer bench, the voted-lane tests, the flow to global placement, `signoff --early` on the placed database, and the floorplan check |
+| `make test` | the CI set, in three lanes side by side: the flow to the scanned placement with the voted-lane tests, `signoff --early` on the placed database and the floorplan check; lock, design, bench, coverage and mutants through `signoff`; the decoder and link layer benches and the pinout check |
 | `make bench` | the top-level bench on the RTL, all runs |
 | `make decoder-bench` | the decoder's unit bench and its latency |
 | `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
@@ -113,8 +113,9 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make own-checks-negative` | each own check on a bad input, where it must fail |
 | `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
 
-`make test` is the test command that CI runs. Set `NUM_THREADS` to pin the
-thread count (default 4).
+`make test` is the test command that CI runs. `NUM_THREADS` (default 4, at
+least 4) is the thread budget of the whole set, which its lanes share; CI
+gives it 15. Elsewhere `NUM_THREADS` pins the thread count of each tool.
 
 ## Open items
 
