@@ -10,6 +10,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/checks.mk
 include flow/pinout.mk
+include flow/views.mk
 
 .PHONY: help test ci-signoff decoder-bench link-layer-bench voter-check bench early floorplan-check signoff
 
@@ -24,6 +25,8 @@ help:
 	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off and our own checks"
 	@echo "make own-checks      our own checks on the final database and the sign-off's drop analysis"
 	@echo "make own-checks-negative  each of our own checks on its bad input, where it must fail"
+	@echo "make views           the hand-off views in build/orizaba/handoff, read back once (make views-check)"
+	@echo "make views-check-negative  the read-back on damaged copies of the views, where it must fail"
 	@echo "make pinout          doc/pinout.rst from the final database (PINOUT_RUN names the run)"
 	@echo "make pinout-check    the pinout against the pin table of the interface document"
 	@echo "make pinout-check-negative  the pinout check on its bad inputs, where it must fail"
