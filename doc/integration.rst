@@ -237,7 +237,18 @@ SDC             ``func``, ``scan``, ``bist``                    our constraints 
 =============== =============================================== ======================================================
 
 The slow corner is timed with maximum RC and the fast corner with minimum RC,
-as in sign-off. The GDS of run 039 passed the sign-off's DRC, with no waiver,
+as in sign-off.
+
+The Liberty models are timed in the functional mode. They give setup and hold
+of every receive pin against its own receive clock, and clock-to-output of
+every transmit pin, the forwarded clocks included, from ``core_clk``. OpenSTA
+writes no arc for an output timed on the divided transmit clock, so the
+transmit arcs are measured from ``core_clk`` by our own script at the model's
+loads. A module timing these pins against a forwarded clock creates a
+generated clock of ``core_clk`` / 2 on each forwarded clock pin, with
+``set_multicycle_path -setup -start 2`` and ``-hold -start 1`` from
+``core_clk``. Each arc holds the late value of its corner only, without
+derates or uncertainty, and the scan and BIST modes have no model. The GDS of run 039 passed the sign-off's DRC, with no waiver,
 and its LVS.
 
 Known limits
