@@ -172,13 +172,13 @@ edges:
   it passes, and the channel's ends are where its 281 nets run side by side.
 * Without capacity, one net in the first route and three in the second take
   a path over the east ends of the banks: one over replay bank 2's north-east
-  corner and two over bank 3's south-east corner (second route), where the banks block Metal1 to Metal4 and Metal5 is
-  blocked for signals over every SRAM.
+  corner and two over bank 3's south-east corner (second route). The banks
+  block Metal1 to Metal4 there, and Metal5 is blocked for signals over every
+  SRAM.
 
 The detailed router takes these nets round the banks and ends with no
-violation, as did each ECO route of run 039, so the overflow is a flow
-figure. It is kept
-in the run table and is not a target. It does leave little room for a later
+violation, as did each ECO route of runs 039 and 040, so the overflow is a
+flow figure. It is kept in the run table and is not a target. It does leave little room for a later
 ECO near replay bank 3: a buffer or resized cell on a net of the channel's
 east end starts the incremental global route in gcells that are already
 full, so its wires go over the bank corners and the detailed router has to
