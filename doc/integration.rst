@@ -35,9 +35,9 @@ the ``IOVDD`` and ``IOVSS`` pair faces the notch.
 Each core supply pad has its own strap to the core ring, and no other pad
 feeds the core. The specification limits the static drop to 2% per core rail
 at 1.25 times the peak workload, fed only by the ten core pads, and the grid
-was sized on that. The sign-off's drop analysis of run 034 read 0.61% on VSS
-and 0.58% on VDD against 1.6% at the workload, and the drop check of run 039
-passed again. Our electromigration check of run 039 read 0.874 of its limit
+was sized on that. Over the peak workload window the sign-off's drop analysis
+of run 040 read 0.61% on VSS and 0.59% on VDD against 1.6% at the workload.
+Our electromigration check of run 040 read 0.871 of its limit
 on that analysis's currents at 1.25 times the workload. Both figures count on
 all ten core pads being bonded, so every one of them must be bonded. The drop
 analysis leaves the pads' own current out, so no figure of ours covers the
@@ -83,11 +83,11 @@ for hold on top of them. Every output is timed into 10 pF and driven by a
 their pins within 7.5 ns of their registers' clock edge, and ``rst_n`` is an
 asynchronous input.
 
-In run 039 the sign-off's slack check passed all 60 of its items, which
+In run 040 the sign-off's slack check passed all 60 of its items, which
 include these port budgets and the output hold at every corner. Its worst
 setup slack anywhere in the chip was +0.046 ns at the slow corner and its
 worst hold slack +0.051 ns. The slack at each port was not recorded, so we
-give no window wider than the budgets above. These are run 039's figures,
+give no window wider than the budgets above. These are run 040's figures,
 and the release run's will replace them.
 
 Reset and bring-up
@@ -183,10 +183,9 @@ chains         scan in                     scan out
 
 Scan inputs must be valid from 10.0 ns after the rising edge of ``core_clk``
 until the next rising edge. Scan outputs change no earlier than 0.0 ns after
-the edge and are valid from 10.0 ns before the next one. In run 028, whose
-scan database runs 030 and 034 reused, the scan stage stitched chains of 405
-to 416 flops with 18 lockup latches, and the shift simulation of run 034's
-final netlist found the same lengths. The stage lists every chain with its length
+the edge and are valid from 10.0 ns before the next one. In run 040 the scan
+stage stitched chains of 405 to 416 flops with 18 lockup latches, and the
+shift simulation of its final netlist found the same lengths. The stage lists every chain with its length
 and its first and last flop in ``build/orizaba/scan/scan_chains.rpt``.
 
 The memory BIST runs March C- on all six SRAMs through their BIST ports at
@@ -196,7 +195,7 @@ the core clock:
    ``test_mode`` and ``scan_en`` low. Release ``rst_n`` and keep
    ``bist_mode`` high. The receive clocks need not run.
 #. ``bist_done`` rises when all six SRAMs are tested, 2,571 core cycles after
-   ``rst_n`` is released in the simulation of run 034's final netlist.
+   ``rst_n`` is released in the simulation of run 040's final netlist.
    ``alarm`` rises at the first mismatch. Both hold until ``rst_n``.
 #. To return to the functional mode, assert ``rst_n``, lower ``bist_mode``
    and release ``rst_n``.
@@ -248,8 +247,11 @@ loads. A module timing these pins against a forwarded clock creates a
 generated clock of ``core_clk`` / 2 on each forwarded clock pin, with
 ``set_multicycle_path -setup -start 2`` and ``-hold -start 1`` from
 ``core_clk``. Each arc holds the late value of its corner only, without
-derates or uncertainty, and the scan and BIST modes have no model. The GDS of run 039 passed the sign-off's DRC, with no waiver,
-and its LVS.
+derates or uncertainty, and the scan and BIST modes have no model.
+
+The GDS of run 040 passed the sign-off's DRC, with no waiver, and its LVS,
+and each view of run 040 was read back once by ``make views`` (the netlist
+with its SPEF gave the sign-off's functional slack at every corner).
 
 Known limits
 ------------
@@ -259,15 +261,16 @@ The chip is not signed off. These limits concern integration:
 * Decoder latency. The decoder takes 40 core cycles (300 ns) from a flit's
   last word to its last corrected word at the built width of 16. The
   specification's limit is 30 cycles at the planned width of 32, where the
-  decoder takes 24 (decoder unit bench and own check ``decoder_latency``, run
-  034). The same width sets the scrub pass at full load to 5,457 core cycles
-  (sign-off bench, run 039), within the specification's 6,000 at width 16.
+  decoder takes 24 (decoder unit bench, and own check ``decoder_latency`` of
+  run 040). The same width sets the scrub pass at full load to 5,457 core
+  cycles (sign-off bench, run 040), within the specification's 6,000 at width
+  16.
 * Top layer. The sign-off's top-layer rule counts each signal port's pin on
   its bond pad, which the kit draws on TopMetal2, as a net above Metal5, and
   so finds 47 such nets. We take this as a fault of the check, and it stays
   on the sign-off's pending list (``signoff/pending``). Our own check
   ``routing_layers`` stands in for it and found no signal wire or via above
-  Metal5 in run 039 (0 of 894,171 segments).
+  Metal5 in run 040 (0 of 894,171 segments).
 * Output load. The kit's Liberty of the 16 mA output pad limits its pin to
   2.1 pF, while its tables reach 15 pF. The outputs are timed into 10 pF, and
   sign-off holds that load to the tables' range.
@@ -286,8 +289,8 @@ estimates:
 * SRAM timing at the fast corner, in the sign-off's slack and in the
   Liberty model of that corner;
 * SRAM power, which comes from the typical Liberty's energy for each pin
-  toggle (the kit gives the SRAM no leakage) and is part of the 114.4 mW at
-  the peak workload (sign-off at the typical corner, run 039);
+  toggle (the kit gives the SRAM no leakage) and is part of the 115.9 mW at
+  the peak workload (sign-off at the typical corner, run 040);
 * the drop at the SRAMs and the current in their supply pins and in the
   Metal5 straps over them, since the drop analysis and our electromigration
   check see each macro only as its abstract's supply pins at that power, and

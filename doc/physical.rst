@@ -200,8 +200,9 @@ Power grid
 ----------
 
 We sized the grid for a first estimate of 60 to 100 mW of core power at the
-peak workload. This is an estimate, to be replaced by the workload's measured
-power. The SRAMs' typical Liberty gives about 63 pJ a write, so a bank
+peak workload. The workload's peak window later measured 75.0 mW of core
+power, and 115.9 mW with the pads, which the core grid does not carry
+(run 040). The SRAMs' typical Liberty gives about 63 pJ a write, so a bank
 accessed every cycle takes 8.4 mW, and a replay burst on all four replay banks
 up to 34 mW of that estimate. At 1.25 times 100 mW each core rail carries
 104 mA, and the specification's drop limit is 2% of 1.2 V, 24 mV, at that
@@ -679,12 +680,15 @@ before that band.
 Status of the flow
 ------------------
 
-Run 039 rebuilt the chip from a clean checkout at commit 2762f60 (eleven ECO
-rounds, eight threads) and had the whole sign-off: ``SIGNOFF OPEN`` only on
-the top-layer rule's ``tool:`` row and the misstated scrub goal, setup
-+0.046 ns, hold +0.051 ns, DRC and LVS clean, electrical met, and
-electromigration at 0.874 of its limit (own check). Its record gives the
-figures; the table below compares the earlier passes.
+Run 040 rebuilt the chip from an empty build folder with the flow inputs of
+commit 2762f60 (eleven ECO rounds, eight threads), which repeats run 039, and
+had the whole sign-off with the revised locked limits and the power window
+set to the workload run's peak window: ``SIGNOFF OPEN`` on the top-layer
+rule's ``tool:`` row alone, setup +0.046 ns, hold +0.051 ns, DRC and LVS
+clean, the goals met, 115.9 mW over the peak window, a drop of 0.61% on VSS
+and 0.59% on VDD, and electromigration at 0.871 of its limit (own check).
+Its record gives the figures and the power of both windows; the table below
+compares the earlier passes.
 
 The sixth pass (run 034) took run 030's routed database (RTL of commit
 0a55062; clock tree, global route and route of commits ec6984e and 2a00c22,

@@ -32,3 +32,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 037,2026-12-22,eea9f8d (run 036's databases),whole sign-off (cut off),0.045,0,0.051,n/a,n/a,n/a,"the machine was shut down while the whole sign-off of run 036's GDS ran its DRC; nothing recorded"
 038,2026-12-22,2762f60 (run 036's eight round databases),ECO round 11 (cut off),n/a,n/a,n/a,n/a,0,n/a,"rounds 1 to 8 reused under keys rewritten for the new ECO inputs (the change adds a step that they do not use); round 9 rails moved 3 clock cells and routed 6 nets to 0 violations; round 10 func fast hold found none; cut off by the machine's shutdown in round 11"
 039,2026-12-22,2762f60 from a clean build on a new machine,GDS and whole sign-off,0.046,0,0.051,88,0,938308,"make gds NUM_THREADS=8: 37,049 logic cells; 10 overflow without capacity and 78 on tracks as run 030; 0 violations after the route and each of 11 ECO routes; rails round moved the same 3 cells as run 038 (5 section ends over 98.6 uA before, 0 after); sign-off OPEN only on the top-layer tool row and the scrub goal; setup +0.0464 ns, hold +0.0508 ns, electrical, DRC and LVS pass; electromigration 0.874 (own check)"
+040,2026-12-22,239be4f from a clean build (flow inputs as 2762f60); sign-off at eb222bd,GDS and whole sign-off,0.046,0,0.051,88,0,938308,"make gds NUM_THREADS=8 from a clean build folder, 17:56 to 22:30: 37,049 logic cells; 10 overflow without capacity and 78 on tracks at the first global route; 0 violations after the route and each of 11 ECO routes; rails round moved the same 3 cells as run 039; flow slow setup +0.046, hold +0.055, fast hold +0.051. Workload run with the peak window (3 back-to-back replay bursts, both directions at full rate, scrubber running). Sign-off (-j 12 --record) OPEN on the top-layer tool row alone, 28 passed, goals 4 of 4 (scrub 5457 of 6000, die 5,856,400 um2); power 115.86 mW over the peak window, 116.29 mW over the throughput window; IR VSS 0.614%, VDD 0.590%; own checks all pass, electromigration 0.871"

@@ -1,8 +1,10 @@
 name,figure,value
-orizaba,bench_peak_end_ns,232117
-orizaba,bench_peak_start_ns,23617
+orizaba,bench_peak_end_ns,364927
+orizaba,bench_peak_start_ns,264127
 orizaba,bench_rx_flit_cycles,128
 orizaba,bench_scrub_pass_cycles,5457
+orizaba,bench_throughput_end_ns,232117
+orizaba,bench_throughput_start_ns,23617
 orizaba,bench_tx_flit_cycles,128
 orizaba,cell_area_um2,938308
 orizaba,core_area_um2,2.81958e+06
@@ -12,7 +14,7 @@ orizaba,exceptions,9
 orizaba,hold_slack_ns,0.050835
 orizaba,max_delays_ns,7.5
 orizaba,period_ns,7.5
-orizaba,power_mw,114.401
+orizaba,power_mw,115.856
 orizaba,setup_slack_ns,0.046365
 orizaba,synth_cells,47230
 orizaba,timed_endpoints,48078

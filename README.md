@@ -10,29 +10,32 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 039: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
+![Routed chip of run 040: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
 
-The picture is the routed GDS of run 039, drawn by `flow/scripts/layout_picture.py`;
-no signal crosses an SRAM. Its first global route, shared with run 030, is in
-`doc/orizaba_congestion.png` (`flow/scripts/congestion_picture.py`, drawn on
-run 030), and its VSS drop at the workload, fed from the ten core pads, in
-`doc/orizaba_ir_vss.png` (`flow/scripts/ir_picture.py`), from the sign-off's
-drop analysis of run 034.
+The picture is the routed GDS of run 040, drawn by `flow/scripts/layout_picture.py`
+(the drawing is byte for byte that of run 039's GDS). No signal crosses an SRAM. Its
+first global route, shared with run 030, is in `doc/orizaba_congestion.png`
+(`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
+each core rail over the peak workload window, fed from the ten core pads, is in
+`doc/orizaba_ir_vss.png` and `doc/orizaba_ir_vdd.png` (`flow/scripts/ir_picture.py`),
+from the sign-off's drop analysis of run 040.
 Run 024's congestion, with the SRAM column flush with the core's west edge,
 is in `doc/orizaba_congestion_flush.png`, and run 022's in
-`doc/orizaba_congestion_fences.png`.
+`doc/orizaba_congestion_fences.png`. The pads are listed in `doc/pinout.rst`,
+which `make pinout` generates from the final database.
 
-**Status: not signed off.** Run 039 rebuilt the chip from a clean checkout
-on a new machine at commit 2762f60 (RTL of commit 0a55062) with eleven ECO
-rounds to a sealed and filled GDS, and the whole sign-off ran on it and is
-recorded in `runs/signoff.csv`. The verdict is `SIGNOFF OPEN`: 27 checks
-pass, among them DRC (no waiver), LVS, antennas, electrical, slack (setup
-+0.046 ns at the slow corner, hold +0.051 ns), clocks, IR drop, power,
-equivalence, gate-level simulation, crossings, the bench, coverage and
-mutants, and every one of our own checks passes (electromigration 0.874 of
-its limit). Two items stay open, each in `signoff/pending`: the sign-off's
-top-layer rule, a `tool:` row, and the scrub goal, whose locked limit
-misstates the specification.
+**Status: not signed off.** Run 040 rebuilt the chip from an empty build
+folder at commit 239be4f (flow inputs of 2762f60, RTL of 0a55062) with eleven
+ECO rounds to a sealed and filled GDS, and the whole sign-off ran on it at
+commit eb222bd and is recorded in `runs/signoff.csv`. The verdict is
+`SIGNOFF OPEN`: 28 checks pass, among them DRC (no waiver), LVS, antennas,
+electrical, slack (setup +0.046 ns at the slow corner, hold +0.051 ns),
+clocks, IR drop, power, equivalence, gate-level simulation, crossings, the
+bench, coverage, mutants and the goals. Every one of our own checks passes
+(electromigration 0.871 of its limit). One item stays open, in
+`signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for which
+our own check `routing_layers` stands in. While that row stands, the chip is
+not signed off.
 
 ## RTL freeze
 
@@ -53,30 +56,30 @@ run 021 from the RTL before the freeze.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 039 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 039 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench, run 039 |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency`, run 034 |
-| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000 | 37,049 at W = 16 | synthesis, run 028 |
-| cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | floorplan, run 028 |
-| final cell area (all cells but fill) | | 938,308 um2, 57,831 cells | own check `utilization`, run 039 |
-| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | floorplan, run 028 |
-| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 039 |
-| core (L), die | set at RTL freeze | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | run 028 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns; recovery met | sign-off, run 039 |
-| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 039 |
-| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 034 |
-| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 034 |
-| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 034 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 034 |
-| detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 039 |
-| power at the workload | | 114.4 mW | sign-off, run 039 |
-| static IR drop per core rail | 1.6% at the workload | VSS 0.61%, VDD 0.58%, fed from the ten core pads | sign-off, run 034 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | worst 0.874, no segment or via over | own check, run 039 |
-| LVS | clean | clean (24 of 24 items) | sign-off, run 039 |
-| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck, 0 markers outside the kit's cells | sign-off, run 039 |
-| antennas | clean | clean | sign-off, run 039 |
-| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 039 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 040 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 040 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench and goal, run 040 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency` (width 32), run 040; decoder unit bench (width 16), `make decoder-bench` at commit eb222bd |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000; ceiling 62,000 | 37,049 at W = 16 | synthesis, run 040 |
+| cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | own check `utilization`, run 040 |
+| final cell area (all cells but fill) | | 938,308 um2, 57,831 cells | own check `utilization`, run 040 |
+| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | own check `utilization`, run 040 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 040 |
+| core (L), die | die area at most 5,856,400 um2 | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | own check `utilization` and goal `die_area_um2`, run 040 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns; recovery met | sign-off, run 040 |
+| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 040 |
+| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 040 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 040 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 040 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 040 |
+| detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 040 |
+| power at the peak workload | | 115.9 mW over the peak window (116.3 mW over the throughput window), typical corner | sign-off, run 040 |
+| static IR drop per core rail | 1.6% at the workload (2% at 1.25 x) | VSS 0.61%, VDD 0.59% (0.77% and 0.74% at 1.25 x), fed from the ten core pads | sign-off, run 040 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | worst 0.871, no segment or via over | own check, run 040 |
+| LVS | clean | clean (24 of 24 items) | sign-off, run 040 |
+| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck | sign-off, run 040 |
+| antennas | clean | clean | sign-off, run 040 |
+| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 040 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
@@ -111,6 +114,8 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run and our own checks |
 | `make own-checks` | our own checks on the final database: scan shift, memory BIST and four-state reset simulations of the final netlist, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
 | `make own-checks-negative` | each own check on a bad input, where it must fail |
+| `make views` | the hand-off views from the final database into `build/orizaba/handoff` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three RC corners, the SDC of each mode), each read back once; `make views-check-negative` shows the read-back failing on damaged views |
+| `make pinout`, `make pinout-check` | `doc/pinout.rst` from the final database, and its check against the interface document's pin table (`make pinout-check-negative` for the bad inputs) |
 | `make model` | the Murphi models of the protocol and the replay pipeline (outside CI) |
 
 `make test` is the test command that CI runs. `NUM_THREADS` (default 4, at
@@ -121,11 +126,22 @@ gives it 15. Elsewhere `NUM_THREADS` pins the thread count of each tool.
 
 `signoff/pending` lists every check that does not pass with its figure and
 cause, the sign-off's own checks under the tool's keys and ours under keys
-without a colon. The main ones:
+without a colon. It now holds one row:
 
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d on runs 028 to 039), and our own check `routing_layers`,
+  signoff 1.6d on runs 028 to 040), and our own check `routing_layers`,
   which reads the routed DEF, stands in for it.
-* The locked scrub-pass goal is the limit at decoder width 32.
+
+Known weaknesses, not in the pending list because no check fails on them:
+
+* The scan mode's constraints hold `scan_en` high, so only shift is timed.
+  Capture in the scan mode (`test_mode` high, `scan_en` low) is timed in no
+  mode, and the scan netlist simulation shifts but does not capture.
+* CI (`make test` at 15 threads) is estimated at 28 to 30 minutes, not
+  measured at full size: the place stage's electrical repair takes 20 to 23
+  minutes, mostly on one thread, and sets the time of the flow lane.
+* Power, the drop and the currents at the SRAMs rest on the SRAMs' typical
+  Liberty and abstract, and the kit's fast SRAM view is at -55 C, not -40 C
+  (see the integration notes, Known limits).
