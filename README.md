@@ -139,9 +139,11 @@ Known weaknesses, not in the pending list because no check fails on them:
 * The scan mode's constraints hold `scan_en` high, so only shift is timed.
   Capture in the scan mode (`test_mode` high, `scan_en` low) is timed in no
   mode, and the scan netlist simulation shifts but does not capture.
-* CI (`make test` at 15 threads) is estimated at 28 to 30 minutes, not
-  measured at full size: the place stage's electrical repair takes 20 to 23
-  minutes, mostly on one thread, and sets the time of the flow lane.
+* CI (`.ci/run`, `make test` at 15 threads, empty HOME) took 28:20 on a
+  clone of commit 15ab8ee, all nine steps passing: the flow lane's scan step
+  (synthesis to the scanned placement) took 26:03, most of it in the place
+  stage's electrical repair, which runs mostly on one thread. The aim is
+  under 20 minutes.
 * Power, the drop and the currents at the SRAMs rest on the SRAMs' typical
   Liberty and abstract, and the kit's fast SRAM view is at -55 C, not -40 C
   (see the integration notes, Known limits).
