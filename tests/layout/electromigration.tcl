@@ -236,19 +236,101 @@ proc nearest_via {cut ax ay bx by} {
     return $best
 }
 
+# ELEMENT CLASSES
+# Each segment (at its midpoint) and each via array (at its centre) is also counted in a class by its place:
+# on a pad strap, the special wire from a supply pad to its ring rail, with its vias; inside a pad cell or
+# bond pad, or elsewhere outside the ring; between the core box and the ring's outer edge (the core ring and its joints to the straps); or inside the core box, where
+# Metal1 holds the cells' rails, Metal2 to Metal5 the SRAMs' pins and grid, TopMetal1 and TopMetal2 the
+# straps, and every cut layer the via stacks.
+set core [$block getCoreArea]
+set ring_box {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "RING"} continue
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {$ring_box eq ""} {
+                set ring_box $corners
+            } else {
+                lassign $ring_box rx0 ry0 rx1 ry1
+                lassign $corners bx0 by0 bx1 by1
+                set ring_box [list [expr {min($rx0, $bx0)}] [expr {min($ry0, $by0)}] [expr {max($rx1, $bx1)}] [expr {max($ry1, $by1)}]]
+            }
+        }
+    }
+}
+if {$ring_box eq ""} { lappend failures "no core ring (shapes of type RING) on VDD or VSS" }
+# A pad strap is a special wire with a stripe that reaches outside the ring; its vias are in the same wire.
+set strap_boxes {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || $ring_box eq ""} continue
+    lassign $ring_box rx0 ry0 rx1 ry1
+    foreach swire [$net getSWires] {
+        set boxes {}
+        set outside 0
+        foreach box [$swire getWires] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"
+                && ([$box xMin] < $rx0 || [$box yMin] < $ry0 || [$box xMax] > $rx1 || [$box yMax] > $ry1)} {
+                set outside 1
+            }
+        }
+        if {$outside} { lappend strap_boxes {*}$boxes }
+    }
+}
+set pad_boxes {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match PAD* $type] || [string match COVER* $type]} {
+        set box [$inst getBBox]
+        lappend pad_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc inside {box x y} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+proc element_class {layer x y} {
+    global core ring_box pad_boxes strap_boxes tech
+    foreach box $strap_boxes {
+        if {[inside $box $x $y]} { return "pad straps and their vias" }
+    }
+    foreach box $pad_boxes {
+        if {[inside $box $x $y]} { return "pad cells and bond pads" }
+    }
+    if {$ring_box ne "" && ![inside $ring_box $x $y]} { return "pad cells and bond pads" }
+    if {![inside [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $x $y]} { return "core ring and its joints" }
+    if {[[$tech findLayer $layer] getType] eq "CUT"} { return "via stacks in the core" }
+    switch $layer {
+        Metal1 { return "cell rails (Metal1)" }
+        TopMetal1 - TopMetal2 { return "core straps (TopMetal1, TopMetal2)" }
+        default { return "SRAM pins and grid (Metal2 to Metal5)" }
+    }
+}
+
 # CURRENTS
 # Every segment is judged alone. The rows of one via array are summed and divided among its cuts.
 set columns {{Node0 Layer} {Node0 X location} {Node0 Y location} {Node1 Layer} {Node1 X location} {Node1 Y location} Current}
 set worst {}
 set over {}
 set judged {}
-proc judge {layer ratio where} {
-    global worst over judged
+set class_worst {}
+set class_judged {}
+proc judge {layer ratio where x y} {
+    global worst over judged class_worst class_judged
     dict incr judged $layer
     if {![dict exists $worst $layer] || $ratio > [lindex [dict get $worst $layer] 0]} {
         dict set worst $layer [list $ratio $where]
     }
     if {$ratio > 1.0} { dict incr over $layer }
+    set class [element_class $layer $x $y]
+    dict incr class_judged $class
+    if {![dict exists $class_worst $class] || $ratio > [lindex [dict get $class_worst $class] 0]} {
+        dict set class_worst $class [list $ratio $where]
+    }
 }
 
 # Both core rails are required, and any other net that the drop analysis wrote is judged too.
@@ -306,7 +388,8 @@ foreach name $nets {
                 incr unplaced
                 continue
             }
-            judge $layer0 [expr {$load_factor * $milliamps / ($share * [dict get $limits $layer0] * $width)}] $where
+            judge $layer0 [expr {$load_factor * $milliamps / ($share * [dict get $limits $layer0] * $width)}] $where \
+                [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]
         } else {
             set level0 [[$tech findLayer $layer0] getRoutingLevel]
             set level1 [[$tech findLayer $layer1] getRoutingLevel]
@@ -333,7 +416,8 @@ foreach name $nets {
             continue
         }
         judge $cut [expr {$load_factor * $milliamps / $cuts / ($share * [dict get $limits $cut])}] \
-            [format "%s %s array of %d cuts at (%.2f, %.2f)" $name $cut $cuts $x $y]
+            [format "%s %s array of %d cuts at (%.2f, %.2f)" $name $cut $cuts $x $y] \
+            [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     }
     if {$rows == 0} { lappend failures "$path holds no segment" }
     if {$unparsed} { lappend failures "$unparsed unparsed lines in $path" }
@@ -356,6 +440,17 @@ foreach layer [dict keys $limits] {
         set top_layer $layer
     }
     puts [format "%-10s %9d %8.3f %6d  %s" $layer [dict get $judged $layer] $ratio $count $where]
+}
+puts ""
+puts [format "%-38s %9s %8s  %s" "element class" judged worst "worst place"]
+foreach class {"cell rails (Metal1)" "via stacks in the core" "SRAM pins and grid (Metal2 to Metal5)"
+    "core straps (TopMetal1, TopMetal2)" "core ring and its joints" "pad straps and their vias" "pad cells and bond pads"} {
+    if {![dict exists $class_judged $class]} {
+        puts [format "%-38s %9d %8s  %s" $class 0 - "no segment or via"]
+        continue
+    }
+    lassign [dict get $class_worst $class] ratio where
+    puts [format "%-38s %9d %8.3f  %s" $class [dict get $class_judged $class] $ratio $where]
 }
 puts [format "ratio: 1.25 times the current over 70%% of the limit at 125 C (%.3f of the technology LEF's 105 C limit)" $derating]
 
