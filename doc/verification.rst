@@ -379,6 +379,17 @@ eighth-level clock buffers, each rail fed only from strap via stacks 75.6 um
 apart. The bad input with one segment at 1 A must give a worst ratio of 100 or
 more, which the real layout cannot reach.
 
+Beside the table by layer, the check prints the worst figure of each element
+class, placed by position: a segment at its midpoint and a via array at its
+centre. A pad strap is a special wire of a supply net with a stripe that
+reaches outside the core ring, and its vias belong to it; the rest outside
+the ring lies in the pad cells and bond pads. Between the core box and the
+ring's outer edge lie the core ring and its joints to the straps. Inside the
+core box, Metal1 holds the cells' rails, Metal2 to Metal5 the SRAMs' pins and
+their grid, TopMetal1 and TopMetal2 the straps, and every cut layer the via
+stacks. The classes only group the figures; pass and fail are judged on every
+segment and via as before.
+
 ``routing_layers`` stands in for the sign-off's top-layer rule, which counts
 each signal port's pin on its bond pad (drawn by the kit on TopMetal2) as a net
 above Metal5. Segment widths come from the database, since the current file
