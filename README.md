@@ -10,19 +10,7 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-![Routed chip of run 040: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden](doc/orizaba_layout.png)
-
-The picture is the routed GDS of run 040, drawn by `flow/scripts/layout_picture.py`
-(the drawing is byte for byte that of run 039's GDS). No signal crosses an SRAM. Its
-first global route, shared with run 030, is in `doc/orizaba_congestion.png`
-(`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
-each core rail over the peak workload window, fed from the ten core pads, is in
-`doc/orizaba_ir_vss.png` and `doc/orizaba_ir_vdd.png` (`flow/scripts/ir_picture.py`),
-from the sign-off's drop analysis of run 040.
-Run 024's congestion, with the SRAM column flush with the core's west edge,
-is in `doc/orizaba_congestion_flush.png`, and run 022's in
-`doc/orizaba_congestion_fences.png`. The pads are listed in `doc/pinout.rst`,
-which `make pinout` generates from the final database.
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 040: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
 **Status: not signed off.** Run 040 rebuilt the chip from an empty build
 folder at commit 239be4f (flow inputs of 2762f60, RTL of 0a55062) with eleven
@@ -36,21 +24,6 @@ bench, coverage, mutants and the goals. Every one of our own checks passes
 `signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for which
 our own check `routing_layers` stands in. While that row stands, the chip is
 not signed off.
-
-## RTL freeze
-
-The RTL was frozen at commit 1083e6d, the last change that the first pass
-called for (the BIST compare registered by bank). From there on an RTL change
-needs a reason from a report, a review or a failing test, written in its
-commit. One change has followed: commit 0a55062 makes the replay write data
-select on the transmit request alone, since run 025's sign-off missed setup
-by 2.31 ns on that select. On the RTL of 0a55062 the synthesized netlist has
-37,049 logic cells and 745,325 um2 of cells with their scan flops; with the
-six SRAMs (559,083 um2) and 52% over the L this gives an L of 2,508,477 um2,
-drawn as 2,506,202 um2 in a 1680.00 x 1678.32 um box, and a 2420 x 2420 um
-die, which the core sets (floorplan of run 028). Runs 022 to 025 were built
-from the RTL of 1083e6d (37,134 logic cells, 746,816 um2, a 2421 um die) and
-run 021 from the RTL before the freeze.
 
 ## Targets and results
 
@@ -83,6 +56,35 @@ run 021 from the RTL before the freeze.
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
+
+## Pictures
+
+The picture is the routed GDS of run 040, drawn by `flow/scripts/layout_picture.py`
+(the drawing is byte for byte that of run 039's GDS). No signal crosses an SRAM. Its
+first global route, shared with run 030, is in `doc/orizaba_congestion.png`
+(`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
+each core rail over the peak workload window, fed from the ten core pads, is in
+`doc/orizaba_ir_vss.png` and `doc/orizaba_ir_vdd.png` (`flow/scripts/ir_picture.py`),
+from the sign-off's drop analysis of run 040.
+Run 024's congestion, with the SRAM column flush with the core's west edge,
+is in `doc/orizaba_congestion_flush.png`, and run 022's in
+`doc/orizaba_congestion_fences.png`. The pads are listed in `doc/pinout.rst`,
+which `make pinout` generates from the final database.
+
+## RTL freeze
+
+The RTL was frozen at commit 1083e6d, the last change that the first pass
+called for (the BIST compare registered by bank). From there on an RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit. One change has followed: commit 0a55062 makes the replay write data
+select on the transmit request alone, since run 025's sign-off missed setup
+by 2.31 ns on that select. On the RTL of 0a55062 the synthesized netlist has
+37,049 logic cells and 745,325 um2 of cells with their scan flops; with the
+six SRAMs (559,083 um2) and 52% over the L this gives an L of 2,508,477 um2,
+drawn as 2,506,202 um2 in a 1680.00 x 1678.32 um box, and a 2420 x 2420 um
+die, which the core sets (floorplan of run 028). Runs 022 to 025 were built
+from the RTL of 1083e6d (37,134 logic cells, 746,816 um2, a 2421 um die) and
+run 021 from the RTL before the freeze.
 
 ## Layout of the repository
 
