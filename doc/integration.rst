@@ -38,7 +38,12 @@ at 1.25 times the peak workload, fed only by the ten core pads, and the grid
 was sized on that. Over the peak workload window the sign-off's drop analysis
 of run 040 read 0.61% on VSS and 0.59% on VDD against 1.6% at the workload.
 Our electromigration check of run 040 read 0.871 of its limit
-on that analysis's currents at 1.25 times the workload. Both figures count on
+on that analysis's currents at 1.25 times the workload. By element class the
+worst figures were 0.871 on the cells' Metal1 rails, 0.125 in the via stacks,
+0.228 at the SRAMs' supply pins and grid, 0.168 on the core straps, 0.218 on
+the core ring and its joints, 0.347 on the pad straps and their vias, and
+0.036 in the pad cells and bond pads (the check's table of classes, run on
+run 040's database). Both figures count on
 all ten core pads being bonded, so every one of them must be bonded. The drop
 analysis leaves the pads' own current out, so no figure of ours covers the
 I/O rails.
