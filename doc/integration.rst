@@ -36,14 +36,14 @@ Each core supply pad has its own strap to the core ring, and no other pad
 feeds the core. The specification limits the static drop to 2% per core rail
 at 1.25 times the peak workload, fed only by the ten core pads, and the grid
 was sized on that. Over the peak workload window the sign-off's drop analysis
-of run 040 read 0.61% on VSS and 0.59% on VDD against 1.6% at the workload.
-Our electromigration check of run 040 read 0.871 of its limit
+of run 041 read 0.61% on VSS and 0.59% on VDD against 1.6% at the workload.
+Our electromigration check of run 041 read 0.871 of its limit
 on that analysis's currents at 1.25 times the workload. By element class the
 worst figures were 0.871 on the cells' Metal1 rails, 0.125 in the via stacks,
 0.228 at the SRAMs' supply pins and grid, 0.168 on the core straps, 0.218 on
 the core ring and its joints, 0.347 on the pad straps and their vias, and
-0.036 in the pad cells and bond pads (the check's table of classes, run on
-run 040's database). Both figures count on
+0.036 in the pad cells and bond pads (the check's table of classes, on run
+041's database). Both figures count on
 all ten core pads being bonded, so every one of them must be bonded. The drop
 analysis leaves the pads' own current out, so no figure of ours covers the
 I/O rails.
@@ -88,12 +88,12 @@ for hold on top of them. Every output is timed into 10 pF and driven by a
 their pins within 7.5 ns of their registers' clock edge, and ``rst_n`` is an
 asynchronous input.
 
-In run 040 the sign-off's slack check passed all 60 of its items, which
+In run 041 the sign-off's slack check passed all 60 of its items, which
 include these port budgets and the output hold at every corner. Its worst
 setup slack anywhere in the chip was +0.046 ns at the slow corner and its
 worst hold slack +0.051 ns. The slack at each port was not recorded, so we
-give no window wider than the budgets above. These are run 040's figures,
-and the release run's will replace them.
+give no window wider than the budgets above. These are the figures of run 041,
+the release run.
 
 Reset and bring-up
 ------------------
@@ -188,7 +188,7 @@ chains         scan in                     scan out
 
 Scan inputs must be valid from 10.0 ns after the rising edge of ``core_clk``
 until the next rising edge. Scan outputs change no earlier than 0.0 ns after
-the edge and are valid from 10.0 ns before the next one. In run 040 the scan
+the edge and are valid from 10.0 ns before the next one. In run 041 the scan
 stage stitched chains of 405 to 416 flops with 18 lockup latches, and the
 shift simulation of its final netlist found the same lengths. The stage lists every chain with its length
 and its first and last flop in ``build/orizaba/scan/scan_chains.rpt``.
@@ -200,7 +200,7 @@ the core clock:
    ``test_mode`` and ``scan_en`` low. Release ``rst_n`` and keep
    ``bist_mode`` high. The receive clocks need not run.
 #. ``bist_done`` rises when all six SRAMs are tested, 2,571 core cycles after
-   ``rst_n`` is released in the simulation of run 040's final netlist.
+   ``rst_n`` is released in the simulation of run 041's final netlist.
    ``alarm`` rises at the first mismatch. Both hold until ``rst_n``.
 #. To return to the functional mode, assert ``rst_n``, lower ``bist_mode``
    and release ``rst_n``.
@@ -254,8 +254,8 @@ generated clock of ``core_clk`` / 2 on each forwarded clock pin, with
 ``core_clk``. Each arc holds the late value of its corner only, without
 derates or uncertainty, and the scan and BIST modes have no model.
 
-The GDS of run 040 passed the sign-off's DRC, with no waiver, and its LVS,
-and each view of run 040 was read back once by ``make views`` (the netlist
+The GDS of run 041 passed the sign-off's DRC, with no waiver, and its LVS,
+and each view of run 041 was read back once by ``make views`` (the netlist
 with its SPEF gave the sign-off's functional slack at every corner).
 
 Known limits
@@ -267,15 +267,15 @@ The chip is not signed off. These limits concern integration:
   last word to its last corrected word at the built width of 16. The
   specification's limit is 30 cycles at the planned width of 32, where the
   decoder takes 24 (decoder unit bench, and own check ``decoder_latency`` of
-  run 040). The same width sets the scrub pass at full load to 5,457 core
-  cycles (sign-off bench, run 040), within the specification's 6,000 at width
+  run 041). The same width sets the scrub pass at full load to 5,457 core
+  cycles (sign-off bench, run 041), within the specification's 6,000 at width
   16.
 * Top layer. The sign-off's top-layer rule counts each signal port's pin on
   its bond pad, which the kit draws on TopMetal2, as a net above Metal5, and
   so finds 47 such nets. We take this as a fault of the check, and it stays
   on the sign-off's pending list (``signoff/pending``). Our own check
   ``routing_layers`` stands in for it and found no signal wire or via above
-  Metal5 in run 040 (0 of 894,171 segments).
+  Metal5 in run 041 (0 of 894,171 segments).
 * Output load. The kit's Liberty of the 16 mA output pad limits its pin to
   2.1 pF, while its tables reach 15 pF. The outputs are timed into 10 pF, and
   sign-off holds that load to the tables' range.
@@ -295,7 +295,7 @@ estimates:
   Liberty model of that corner;
 * SRAM power, which comes from the typical Liberty's energy for each pin
   toggle (the kit gives the SRAM no leakage) and is part of the 115.9 mW at
-  the peak workload (sign-off at the typical corner, run 040);
+  the peak workload (sign-off at the typical corner, run 041);
 * the drop at the SRAMs and the current in their supply pins and in the
   Metal5 straps over them, since the drop analysis and our electromigration
   check see each macro only as its abstract's supply pins at that power, and

@@ -5,7 +5,7 @@ CI took 28:20 at 15 threads on commit 15ab8ee, and its flow lane sets that
 time: the place stage alone took 21.5 minutes in run 041, most of it in
 ``repair_design`` with the three corners loaded, on one thread. Run 042 tries
 the place stage with the slow corner alone, as every later repair session
-already loads one corner. It is commit adfab20 on a branch (d421fb1 with
+already loads one corner. It is commit adfab20 on the branch place-slow (d421fb1 with
 ``flow/flow.mk`` and ``flow/scripts/place.tcl`` changed and
 ``flow/scripts/place_hold.tcl`` added), built with ``make gds NUM_THREADS=8``
 from an empty build folder, from 01:02:55 beside run 041, at a lower

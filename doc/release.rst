@@ -1,0 +1,116 @@
+Release 1.0
+===========
+
+Orizaba-D2D 1.0 is the radiation-tolerant die-to-die link adapter as a full
+chip with its pad ring in IHP SG13G2: a 2420 x 2420 um die with 63 pads,
+37,049 logic cells, six 256x64 SRAMs, one shared BCH decoder, replay and
+scrub with a triple-voted protocol state, 16 scan chains and a memory BIST,
+closed at 133.3 MHz (7.5 ns) at the slow corner.
+
+**The chip is not signed off.** One item of the sign-off stays open, a
+``tool:`` row in ``signoff/pending`` (see Open items below). Every other check
+of the sign-off and every one of our own checks passes on the release run.
+
+Release run
+-----------
+
+The release commit is d421fb1. Run 041 is the release run: a clone of the
+repository at d421fb1 in a new folder, with its build folder linked to a new,
+empty folder, ran ``make signoff NUM_THREADS=8``, which builds every stage
+from the RTL to the sealed and filled GDS, then runs the whole sign-off and
+our own checks. It ran on 2026-12-23 from 00:49 to 06:35 (5 h 46 min). Its
+verdict line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The record is ``runs/041-release.rst``, with excerpts of the sign-off, the
+netlist simulations, the drop and the electromigration check beside it in
+``runs/``. The figures of the README's targets table are those of this run.
+Later commits add the run's records and documents, and a table of element
+classes to the output of our electromigration check, whose pass and fail are
+unchanged (it was run again on the release run's database). They change no
+input of the flow or of the sign-off command.
+
+Closed and open
+---------------
+
+Closed in the release run: functional sign-off (lock, design, bench, coverage,
+mutants, equivalence, gate-level simulation, crossings), timing in the three
+modes at the three corners (setup +0.046 ns at the slow corner, hold
++0.051 ns), electrical limits, clocks, the drop on both core rails,
+power, DRC with no waiver, LVS, antennas, and the goals (scrub pass, die
+area, transmit and receive slots). Our own checks pass: the scan shift,
+memory BIST and four-state reset simulations of the final netlist,
+electromigration, utilization over the L, the spacing of voted copies,
+decoder latency at width 32, and the signal routing layers.
+
+Open:
+
+* The sign-off's top-layer rule (``routing:top_layer``) counts each signal
+  port's pin on its bond pad, which the kit draws on TopMetal2, as a net
+  above Metal5. We take this as a fault of the check; it stays as a
+  ``tool:`` row in ``signoff/pending``, and our own check ``routing_layers``
+  stands in for it (no signal wire or via above Metal5). While this row
+  stands, the chip is not signed off.
+* Weaknesses that no check fails on, listed in the README: capture in the
+  scan mode is not timed, and the figures that rest on the SRAMs' typical
+  Liberty and abstract are estimates (Integration notes, Known limits).
+* CI takes longer than its aim of 20 minutes (see CI below).
+
+Views and how to build them
+---------------------------
+
+None of the views is committed. After ``make signoff`` (or ``make gds`` and
+the sign-off), ``make views NUM_THREADS=8`` writes them into
+``build/orizaba/handoff`` and reads each back once; ``make views-check``
+repeats the read-back, and ``make views-check-negative`` shows it failing on
+damaged copies. The views are:
+
+* the GDS, with the kit's seal ring and our density fill, as signed off;
+* a LEF abstract of the die, each bond pad a pin on TopMetal2 and the rest
+  obstruction;
+* Liberty timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+  ``fast_1p32V_m40C``, each written in an OpenROAD session with its corner
+  alone, from the routed database and its extracted parasitics;
+* the final netlist, with the scan chains and the memory BIST;
+* SPEF at maximum, nominal and minimum RC;
+* the SDC of each mode (``func``, ``scan``, ``bist``) as signed off.
+
+On run 041's database the read-back gave:
+
+* LEF: read in OpenROAD, 2420 x 2420 um, 51 pins (47 signal, 4 supply),
+  63 pin shapes on TopMetal2;
+* GDS: read in KLayout, top cell ``orizaba_chip``, 2420 x 2420 um;
+* Liberty: each of the three models read in OpenSTA, 51 pins, 65 arc sets,
+  setup and hold on every receive pin against its clock and clock-to-output
+  on every transmit pin;
+* netlist with SPEF, timed in OpenSTA with the functional SDC: setup and hold
+  slack equal to the sign-off's at each corner (slow +0.046 and +0.055 ns,
+  typical +1.299 and +0.081 ns, fast +1.422 and +0.051 ns);
+* SDC: each of the four files equal to its source in ``flow/constraints``;
+* 0 of 12 items failed.
+
+The Integration notes (Hand-off views) say how each view was made and how a
+module is to time the forwarded clocks against the Liberty models.
+
+Pinout
+------
+
+``doc/pinout.rst`` lists the 63 pads in order around the die. ``make pinout``
+generates it from the final database (run 041's, in this release), and
+``make pinout-check`` compares it with the pin table of the interface
+document: all 18 items hold on run 041's pinout (63 pads, 47 signal pads,
+five core VDD and five VSS pads with a pair on each side, three pairs of I/O
+rails, each interface on its side, no signal pad beside the notch), and the
+check fails on each of its six bad inputs (``make pinout-check-negative``).
+
+CI
+--
+
+``make test`` is the CI set, run by ``.ci/run`` with an empty home folder, in
+three lanes side by side. It passed on commit d421fb1 in 25:57, and in 28:20
+at 15 threads on commit 15ab8ee. That is above the aim of 20 minutes: the
+place stage's electrical repair sets it. Run 042 tried that repair at the
+slow corner alone (``runs/042-slow-corner-placement.rst``); it is not in 1.0.

@@ -10,62 +10,65 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 040: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 041: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
-**Status: not signed off.** Run 040 rebuilt the chip from an empty build
-folder at commit 239be4f (flow inputs of 2762f60, RTL of 0a55062) with eleven
-ECO rounds to a sealed and filled GDS, and the whole sign-off ran on it at
-commit eb222bd and is recorded in `runs/signoff.csv`. The verdict is
-`SIGNOFF OPEN`: 28 checks pass, among them DRC (no waiver), LVS, antennas,
-electrical, slack (setup +0.046 ns at the slow corner, hold +0.051 ns),
-clocks, IR drop, power, equivalence, gate-level simulation, crossings, the
-bench, coverage, mutants and the goals. Every one of our own checks passes
-(electromigration 0.871 of its limit). One item stays open, in
-`signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for which
-our own check `routing_layers` stands in. While that row stands, the chip is
-not signed off.
+**Release 1.0, not signed off.** The release commit is d421fb1. Its release
+run, run 041, cloned the repository at that commit into a new folder with an
+empty build folder and ran `make signoff NUM_THREADS=8` on 2026-12-23 from
+00:49 to 06:35 (5 h 46 min): every stage from the RTL to the sealed and filled
+GDS, the whole sign-off and our own checks. The verdict is `SIGNOFF OPEN`:
+29 checks pass, among them DRC (no waiver), LVS, antennas, electrical,
+slack (setup +0.046 ns at the slow corner, hold +0.051 ns), clocks, IR drop,
+power, equivalence, gate-level simulation, crossings, the bench, coverage,
+mutants, the goals and the comparison with the recorded figures. Every one of
+our own checks passes (electromigration 0.871 of its limit). One item stays
+open, in `signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for
+which our own check `routing_layers` stands in. While that row stands, the
+chip is not signed off. Every figure below is run 041's; the flow repeated
+run 040 exactly (the same DEF and netlist, byte for byte). The release note
+is `doc/release.rst`, and the hand-off views are built by `make views`.
 
 ## Targets and results
 
 | target | limit | measured | source |
 |---|---|---|---|
-| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 040 |
-| receive flit slot | 128 core cycles | 128 | sign-off bench, run 040 |
-| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench and goal, run 040 |
-| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency` (width 32), run 040; decoder unit bench (width 16), `make decoder-bench` at commit eb222bd |
-| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000; ceiling 62,000 | 37,049 at W = 16 | synthesis, run 040 |
-| cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | own check `utilization`, run 040 |
-| final cell area (all cells but fill) | | 938,308 um2, 57,831 cells | own check `utilization`, run 040 |
-| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | own check `utilization`, run 040 |
-| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 040 |
-| core (L), die | die area at most 5,856,400 um2 | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | own check `utilization` and goal `die_area_um2`, run 040 |
-| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns; recovery met | sign-off, run 040 |
-| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 040 |
-| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 040 |
-| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 040 |
-| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 040 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 040 |
-| detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 040 |
-| power at the peak workload | | 115.9 mW over the peak window (116.3 mW over the throughput window), typical corner | sign-off, run 040 |
-| static IR drop per core rail | 1.6% at the workload (2% at 1.25 x) | VSS 0.61%, VDD 0.59% (0.77% and 0.74% at 1.25 x), fed from the ten core pads | sign-off, run 040 |
-| electromigration | 70% of the DC limit at 125 C, 1.25 x current | worst 0.871, no segment or via over | own check, run 040 |
-| LVS | clean | clean (24 of 24 items) | sign-off, run 040 |
-| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck | sign-off, run 040 |
-| antennas | clean | clean | sign-off, run 040 |
-| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 040 |
+| transmit flit slot | 128 core cycles | 128 | sign-off bench, run 041 |
+| receive flit slot | 128 core cycles | 128 | sign-off bench, run 041 |
+| scrub pass, full load | 3,000 x 32 / W, so 6,000 at W = 16 | 5,457 | sign-off bench and goal, run 041 |
+| decoder latency, last word in to last word out | 30 cycles at W = 32 | 24 at W = 32, 40 at W = 16 | own check `decoder_latency` (width 32), run 041; decoder unit bench (width 16), `make decoder-bench` at commit eb222bd |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000; ceiling 62,000 | 37,049 at W = 16 | synthesis, run 041 |
+| cell area at freeze (synthesized, scan flops) | | 745,325 um2 (RTL of 0a55062) | own check `utilization`, run 041 |
+| final cell area (all cells but fill) | | 938,308 um2, 57,831 cells | own check `utilization`, run 041 |
+| SRAM area | | 559,083 um2 (six 784.48 x 118.78 um) | own check `utilization`, run 041 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.7% with the final cells | own check `utilization`, run 041 |
+| core (L), die | die area at most 5,856,400 um2 | L of 2,506,202 um2 in a 1680.00 x 1678.32 um box, notch 560.2 x 559.4 um; die 2420 x 2420 um | own check `utilization` and goal `die_area_um2`, run 041 |
+| setup at 7.5 ns, slow corner | WNS >= 0 | +0.046 ns; recovery met | sign-off, run 041 |
+| hold, every corner | WNS >= 0 | met in every mode and corner, worst +0.051 ns | sign-off, run 041 |
+| scan chains | 16, by location | 16 chains of 405 to 416 flops, 18 lockup latches, each synchronizer's first stage followed by its second; shift simulation passes on the final netlist | own check `netlist_scan`, run 041 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 041 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 041 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off, run 041 |
+| detailed route violations | 0 | 0 after the route and after each of the eleven ECO routes | run 041 |
+| power at the peak workload | | 115.9 mW over the peak window (116.3 mW over the throughput window), typical corner | sign-off, run 041 |
+| static IR drop per core rail | 1.6% at the workload (2% at 1.25 x) | VSS 0.61%, VDD 0.59% (0.77% and 0.74% at 1.25 x), fed from the ten core pads | sign-off, run 041 |
+| electromigration | 70% of the DC limit at 125 C, 1.25 x current | worst 0.871, no segment or via over | own check, run 041 |
+| LVS | clean | clean (24 of 24 items) | sign-off, run 041 |
+| DRC | clean, no waiver | clean: 863 KLayout rules and the density deck | sign-off, run 041 |
+| antennas | clean | clean | sign-off, run 041 |
+| clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 041 |
 
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
 
 ## Pictures
 
-The picture is the routed GDS of run 040, drawn by `flow/scripts/layout_picture.py`
-(the drawing is byte for byte that of run 039's GDS). No signal crosses an SRAM. Its
+The picture is the routed GDS of run 041, drawn by `flow/scripts/layout_picture.py`
+(the drawing is byte for byte that of runs 039 and 040). No signal crosses an SRAM. Its
 first global route, shared with run 030, is in `doc/orizaba_congestion.png`
 (`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
 each core rail over the peak workload window, fed from the ten core pads, is in
 `doc/orizaba_ir_vss.png` and `doc/orizaba_ir_vdd.png` (`flow/scripts/ir_picture.py`),
-from the sign-off's drop analysis of run 040.
+from the sign-off's drop analysis of run 041.
 Run 024's congestion, with the SRAM column flush with the core's west edge,
 is in `doc/orizaba_congestion_flush.png`, and run 022's in
 `doc/orizaba_congestion_fences.png`. The pads are listed in `doc/pinout.rst`,
@@ -133,7 +136,7 @@ without a colon. It now holds one row:
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d on runs 028 to 040), and our own check `routing_layers`,
+  signoff 1.6d on runs 028 to 041), and our own check `routing_layers`,
   which reads the routed DEF, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
@@ -142,10 +145,15 @@ Known weaknesses, not in the pending list because no check fails on them:
   Capture in the scan mode (`test_mode` high, `scan_en` low) is timed in no
   mode, and the scan netlist simulation shifts but does not capture.
 * CI (`.ci/run`, `make test` at 15 threads, empty HOME) took 28:20 on a
-  clone of commit 15ab8ee, all nine steps passing: the flow lane's scan step
-  (synthesis to the scanned placement) took 26:03, most of it in the place
-  stage's electrical repair, which runs mostly on one thread. The aim is
-  under 20 minutes.
+  clone of commit 15ab8ee, all nine steps passing, and the CI run of commit
+  d421fb1 took 25:57. The aim is under 20 minutes. The flow lane sets the
+  time, and in it the place stage's electrical repair with the three corners
+  loaded, which runs mostly on one thread (the stage took 21.5 minutes in
+  run 041). Run 042 loaded the slow
+  corner alone there: the stage took 10.1 minutes and CI's steps on its
+  placement passed, but the database changes, and after the ECO rounds as
+  they stand it missed setup at the slow corner by 0.137 ns on three
+  registers (`runs/042-slow-corner-placement.rst`). It is not in 1.0.
 * Power, the drop and the currents at the SRAMs rest on the SRAMs' typical
   Liberty and abstract, and the kit's fast SRAM view is at -55 C, not -40 C
   (see the integration notes, Known limits).
