@@ -15,12 +15,12 @@ include flow/views.mk
 .PHONY: help test ci-signoff decoder-bench link-layer-bench voter-check bench early floorplan-check signoff
 
 help:
-	@echo "make test            the CI set in three lanes: flow to the scanned placement with the voted-lane tests, early sign-off and floorplan check;"
+	@echo "make test            the CI set in three lanes: flow through global placement with the chains stitched, the voted-lane tests, early sign-off and floorplan check;"
 	@echo "                     lock, design, bench, coverage and mutants; unit benches and the pinout check (NUM_THREADS is the whole budget, at least 4)"
 	@echo "make bench           the top-level bench on the RTL (all runs)"
 	@echo "make decoder-bench   the decoder's unit bench and its latency"
 	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases"
-	@echo "make synth floorplan place   the flow stages"
+	@echo "make synth floorplan gpl place scan cts grt route final gds   the flow stages (gpl-scan: the chains on the global placement, for CI)"
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off and our own checks"
 	@echo "make own-checks      our own checks on the final database and the sign-off's drop analysis"
@@ -44,11 +44,11 @@ decoder-bench:
 link-layer-bench:
 	bash tests/link_layer/run.sh
 
-# EARLY SIGN-OFF ON THE PLACED DATABASE
-early: scan
+# EARLY SIGN-OFF ON THE GLOBAL PLACEMENT
+early: gpl-scan
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
 
-floorplan-check: scan
+floorplan-check: gpl-scan
 	$(FLOORPLAN_CHECK)
 
 voter-check: synth

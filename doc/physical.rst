@@ -11,13 +11,18 @@ TopMetal1 and TopMetal2, and signals use Metal1 to Metal5.
 The flow is ``flow/flow.mk`` with the scripts in ``flow/scripts``. Its stages
 are synthesis (``synth.tcl``), floorplan with the scan flops, pads and power
 grid (``floorplan.tcl``, ``scan_replace.tcl``, ``pads.tcl``, ``pdn.tcl``),
-placement (``place.tcl``), scan stitching (``scan.tcl``), clock tree and
+global placement (``gpl.tcl``), placement repair and legalization
+(``place.tcl``), scan stitching (``scan.tcl``), clock tree and
 repair (``cts.tcl``, ``repair.tcl``), global route (``grt.tcl``),
 detailed route (``route.tcl``), the final stage with its ECO rounds
 (``eco_repair.tcl``, ``final.tcl``, ``final_timing.tcl``) and the GDS
 (``gds.py`` with the kit's seal ring and our ``fill.py``). Each stage writes its database to ``build/orizaba/STAGE`` and runs
 again only when the content of its inputs changes. ``check_floorplan.tcl``
-holds the stitched design to the targets below.
+holds the stitched design to the targets below. CI runs the flow through
+global placement, stitches the chains there with the scan stage's own
+procedure (``gpl_scan.tcl`` with ``scan_chains.tcl``, into
+``build/orizaba/gpl_scan``, which no later stage reads), and runs the early
+sign-off and ``check_floorplan.tcl`` on that database.
 
 Core and die size
 -----------------
@@ -293,10 +298,17 @@ Two tool faults shape this stage:
   leaves the voted lanes no room. The blockage is lifted for global placement
   and put back after it; the notch has no rows, so no cell can land there.
 
-The stage stops on a constraint that matches nothing, an unconstrained
+Global placement is a stage of its own (``gpl.tcl``), and the repair and
+detailed placement start from its database in a new session
+(``place.tcl``). The split changes no result: run 043 rebuilt both from run
+041's floorplan and the placed and scanned databases were byte for byte
+run 041's.
+
+The stages stop on a constraint that matches nothing, an unconstrained
 endpoint or unclocked register in any mode, an SRAM outside the L, off the
 grid or overlapping another, an unconnected supply pin, a supply grid that
-does not reach every row and SRAM, and an illegal placement.
+does not reach every row and SRAM (checked once the placement is legal), and
+an illegal placement.
 
 Results of the run at ``DECODER_WIDTH`` 16, with scan flops, ideal clocks and
 placement parasitics, at 6 threads:

@@ -13,6 +13,8 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/$(FLOW_TOP).odb
+GPL_DB := $(FLOW_BUILD)/gpl/$(FLOW_TOP).odb
+GPL_SCAN_DB := $(FLOW_BUILD)/gpl_scan/$(FLOW_TOP).odb
 PLACE_DB := $(FLOW_BUILD)/place/$(FLOW_TOP).odb
 SCAN_DB := $(FLOW_BUILD)/scan/$(FLOW_TOP).odb
 CTS_DB := $(FLOW_BUILD)/cts/$(FLOW_TOP).odb
@@ -20,15 +22,19 @@ GRT_DB := $(FLOW_BUILD)/grt/$(FLOW_TOP).odb
 ROUTE_DB := $(FLOW_BUILD)/route/$(FLOW_TOP).odb
 FINAL_DB := $(FLOW_BUILD)/final/$(FLOW_TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(FLOW_TOP).gds
-PLACED_ODB := $(SCAN_DB)
-FLOORPLAN_CHECK := CHECK_DB=$(SCAN_DB) SCAN_REQUIRED=1 $(OPENROAD) flow/scripts/check_floorplan.tcl
+PLACED_ODB := $(GPL_SCAN_DB)
+FLOORPLAN_CHECK := CHECK_DB=$(GPL_SCAN_DB) SCAN_REQUIRED=1 $(OPENROAD) flow/scripts/check_floorplan.tcl
 KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 SYNTH_INPUTS := $(RTL_FILES) flow/scripts/synth.tcl
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/scripts/setup.tcl flow/scripts/floorplan.tcl flow/scripts/scan_replace.tcl flow/scripts/pads.tcl flow/scripts/pdn.tcl
-PLACE_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/place.tcl $(CONSTRAINTS)
-SCAN_INPUTS := $(PLACE_DB) flow/scripts/setup.tcl flow/scripts/scan.tcl flow/scripts/constraints.tcl $(CONSTRAINTS)
+GPL_INPUTS := $(FLOORPLAN_DB) flow/scripts/setup.tcl flow/scripts/gpl.tcl $(CONSTRAINTS)
+GPL_SCAN_INPUTS := $(GPL_DB) flow/scripts/setup.tcl flow/scripts/gpl_scan.tcl flow/scripts/scan_chains.tcl \
+	flow/scripts/constraints.tcl $(CONSTRAINTS)
+PLACE_INPUTS := $(GPL_DB) flow/scripts/setup.tcl flow/scripts/place.tcl $(CONSTRAINTS)
+SCAN_INPUTS := $(PLACE_DB) flow/scripts/setup.tcl flow/scripts/scan.tcl flow/scripts/scan_chains.tcl \
+	flow/scripts/constraints.tcl $(CONSTRAINTS)
 CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/cts.tcl flow/scripts/repair.tcl \
 	flow/scripts/rebuffer_chains.tcl flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/grt_route.tcl \
@@ -41,11 +47,13 @@ ECO_INPUTS := flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_r
 FINAL_INPUTS := $(ROUTE_DB) $(ECO_INPUTS) flow/scripts/final.tcl flow/scripts/final_timing.tcl
 GDS_INPUTS := $(FINAL_DB) flow/scripts/gds.py flow/scripts/fill.py
 
-.PHONY: synth floorplan place scan cts grt route final gds flow-clean FORCE
+.PHONY: synth floorplan gpl gpl-scan place scan cts grt route final gds flow-clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
+gpl: $(GPL_DB)
+gpl-scan: $(GPL_SCAN_DB)
 place: $(PLACE_DB)
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
@@ -71,7 +79,13 @@ $(FLOW_BUILD)/synth/inputs.sha256: FORCE
 $(FLOW_BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(NUM_THREADS))
 
-$(FLOW_BUILD)/place/inputs.sha256: $(FLOORPLAN_DB) FORCE
+$(FLOW_BUILD)/gpl/inputs.sha256: $(FLOORPLAN_DB) FORCE
+	$(call content_stamp,$(GPL_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/gpl_scan/inputs.sha256: $(GPL_DB) FORCE
+	$(call content_stamp,$(GPL_SCAN_INPUTS),$(NUM_THREADS))
+
+$(FLOW_BUILD)/place/inputs.sha256: $(GPL_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(NUM_THREADS))
 
 $(FLOW_BUILD)/scan/inputs.sha256: $(PLACE_DB) FORCE
@@ -105,22 +119,34 @@ $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha256
 		|| { tail -30 $(FLOW_BUILD)/floorplan/floorplan.log; exit 1; }
 	cat $(FLOW_BUILD)/floorplan/floorplan.rpt
 
-$(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha256
-	$(OPENROAD) flow/scripts/place.tcl > $(FLOW_BUILD)/place/place.log 2>&1 \
-		|| { tail -30 $(FLOW_BUILD)/place/place.log; exit 1; }
-	cat $(FLOW_BUILD)/place/wns.rpt
-
 # A stage runs its script into a log of its own and shows the log's tail when it fails.
 define run_stage
 	$(2) > $(FLOW_BUILD)/$(1) 2>&1 || { tail -30 $(FLOW_BUILD)/$(1); exit 1; }
 endef
 
-$(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
-	$(call run_stage,scan/scan.log,$(OPENROAD) flow/scripts/scan.tcl)
+# Stitching, then the scan and BIST constraints checked on the stitched database.
+define stitch_stage
+	$(call run_stage,$(1)/$(1).log,$(OPENROAD) flow/scripts/$(2))
 	for mode in scan bist; do \
-		$(call run_stage,scan/constraints_$$mode.log,CHECK_DB=$@ MODE=$$mode $(OPENROAD) flow/scripts/constraints.tcl); \
+		$(call run_stage,$(1)/constraints_$$mode.log,CHECK_DB=$@ MODE=$$mode $(OPENROAD) flow/scripts/constraints.tcl); \
 	done
-	cat $(FLOW_BUILD)/scan/scan_chains.rpt
+	cat $(FLOW_BUILD)/$(1)/scan_chains.rpt
+endef
+
+$(GPL_DB): $(FLOW_BUILD)/gpl/inputs.sha256
+	$(call run_stage,gpl/gpl.log,$(OPENROAD) flow/scripts/gpl.tcl)
+
+# CI's checks read the chains stitched on the global placement (gpl_scan.tcl), with the scan and BIST
+# constraints checked on them as in the scan stage. No later stage reads this database.
+$(GPL_SCAN_DB): $(FLOW_BUILD)/gpl_scan/inputs.sha256
+	$(call stitch_stage,gpl_scan,gpl_scan.tcl)
+
+$(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha256
+	$(call run_stage,place/place.log,$(OPENROAD) flow/scripts/place.tcl)
+	cat $(FLOW_BUILD)/place/wns.rpt
+
+$(SCAN_DB): $(FLOW_BUILD)/scan/inputs.sha256
+	$(call stitch_stage,scan,scan.tcl)
 
 # The tree is built and repaired at the slow corner, then each mode is repaired one corner a session,
 # and the functional mode's setup is repaired last. The BIST mode repairs slew too: its port nets to the
@@ -230,4 +256,4 @@ $(FINAL_GDS): $(FLOW_BUILD)/gds/inputs.sha256
 		-rd def_file=$(FLOW_BUILD)/final/$(FLOW_TOP).def -rd threads=$(NUM_THREADS) -r flow/scripts/fill.py)
 
 flow-clean:
-	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan place scan cts grt route final gds)
+	rm -rf $(addprefix $(FLOW_BUILD)/,synth floorplan gpl gpl_scan place scan cts grt route final gds)

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # flow lane 8 (9 with OpenROAD's main thread).
 #
 # Each lane writes build folders of its own. Only the flow lane makes targets in build/orizaba, one at a
-# time and all at its own count, because the floorplan, place and scan stamps hash NUM_THREADS and two
+# time and all at its own count, because the floorplan and global placement stamps hash NUM_THREADS and two
 # makes there at once would race on the stamps.
 total="${NUM_THREADS:-15}"
 if ! [[ "$total" =~ ^[0-9]+$ ]] || [ "$total" -lt 4 ]; then
@@ -23,7 +23,7 @@ fi
 function_threads=$(((total - unit_threads) / 3))
 flow_threads=$((total - unit_threads - function_threads - 1))
 
-steps=(ci-signoff decoder-bench link-layer-bench pinout-check synth voter-check scan early floorplan-check)
+steps=(ci-signoff decoder-bench link-layer-bench pinout-check synth voter-check gpl-scan early floorplan-check)
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -55,9 +55,9 @@ run_step() {
 {
     run_step synth "$flow_threads"
     run_step voter-check "$flow_threads" synth
-    run_step scan "$flow_threads" synth
-    run_step early "$flow_threads" scan
-    run_step floorplan-check "$flow_threads" scan
+    run_step gpl-scan "$flow_threads" synth
+    run_step early "$flow_threads" gpl-scan
+    run_step floorplan-check "$flow_threads" gpl-scan
 } &
 run_step ci-signoff "$function_threads" &
 {

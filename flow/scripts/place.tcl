@@ -1,26 +1,10 @@
-set start_database $::env(FLOW_BUILD)/floorplan/orizaba_chip.odb
+set start_database $::env(FLOW_BUILD)/gpl/orizaba_chip.odb
 source flow/scripts/setup.tcl
 set reports $build/place
 
 # CONSTRAINTS
-# Placement is driven by the functional mode; the scan and BIST modes are checked in sessions of their own.
+# The global placement stage checked the functional constraints; they are read again for repair.
 read_constraints func
-check_constraints func
-
-# GLOBAL PLACEMENT
-# The placer charges every placement blockage to every region, so the notch's blockage would leave the
-# voted lanes' regions no room. It is lifted for global placement and put back after it; the notch has
-# no rows, so no cell can land there meanwhile.
-set block [ord::get_db_block]
-set blockages [lmap blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]
-foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
-# Timing-driven placement is left off: its slack estimate aborts in OpenSTA's required-time search on this
-# design (RequiredCmp::requiredsSave, seen with the SRAM macros), so timing is repaired after placement.
-global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
-foreach box $blockages { odb::dbBlockage_create $block {*}$box }
 
 # REPAIR
 # The cells accept 2.5 ns of slew, which costs more than a gate level at 7.5 ns, so placement repairs

@@ -1,0 +1,30 @@
+set start_database $::env(FLOW_BUILD)/floorplan/orizaba_chip.odb
+source flow/scripts/setup.tcl
+
+# CONSTRAINTS
+# Placement is driven by the functional mode; the scan and BIST modes are checked in sessions of their own.
+read_constraints func
+check_constraints func
+
+# GLOBAL PLACEMENT
+# The placer charges every placement blockage to every region, so the notch's blockage would leave the
+# voted lanes' regions no room. It is lifted for global placement and put back after it; the notch has
+# no rows, so no cell can land there meanwhile.
+set block [ord::get_db_block]
+set blockages [lmap blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+# Timing-driven placement is left off: its slack estimate aborts in OpenSTA's required-time search on this
+# design (RequiredCmp::requiredsSave, seen with the SRAM macros), so timing is repaired after placement.
+global_placement -density 0.60 -routability_driven -pad_left 1 -pad_right 1
+foreach box $blockages { odb::dbBlockage_create $block {*}$box }
+
+# SUPPLY
+# The floorplan joined every cell to its supply nets; the check reads the database and changes nothing.
+# Whether the rails reach the grid is checked once the placement is legal.
+set missing [unconnected_supply_pins]
+stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
+
+write_db $build/gpl/$top.odb
