@@ -279,8 +279,11 @@ The chip is not signed off. These limits concern integration:
 * Output load. The kit's Liberty of the 16 mA output pad limits its pin to
   2.1 pF, while its tables reach 15 pF. The outputs are timed into 10 pF, and
   sign-off holds that load to the tables' range.
-* Scan capture. Our scan constraints hold ``scan_en`` high, so only the shift
-  is timed, and the netlist simulations shift but do not capture.
+* Scan capture. Our scan constraints hold ``scan_en`` high, so the sign-off
+  times only the shift. Capture (``scan_en`` low) is timed by our own check
+  ``scan_capture`` alone, which passed on run 041's database (worst setup
+  +0.293 ns, hold +0.051 ns), and the netlist simulations shift but do not
+  capture.
 * SRAM models. The kit gives the SRAM's Liberty at the slow and typical
   corners and at 1.32 V and -55 C, but none at -40 C. The flow times the
   fast corner on the -55 C view, and no timing of the fast corner can use a

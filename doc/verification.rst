@@ -356,7 +356,32 @@ routing_layers    no signal wire or via of the routed DEF      the DEF with one 
 netlist_scan,     the three netlist benches above              their ``--negative`` cases
 netlist_bist,
 netlist_reset
+scan_capture      setup and hold slack of capture in the scan  1 ns of hold uncertainty, and the scan
+                  mode are not negative at any corner          mode's constraints with ``scan_en`` high
 ================= ============================================ ==========================================
+
+``scan_capture`` times capture in the scan mode, which no sign-off mode
+covers: the scan mode's clock (``core_clk`` at 50 ns), port delays and held
+pins, with ``scan_en`` low (``tests/layout/scan_capture.sdc``). It reads the
+final netlist with the sign-off's parasitics in OpenSTA, one corner a session,
+and reads back from the timer's own constraints that ``test_mode`` is held
+high and ``scan_en`` and ``bist_mode`` low. In this mode every flop takes
+``core_clk``, so the paths between the receive domains and the core, which
+the functional mode bounds as crossings, are timed for hold too. On run 041's
+database it passed at the three corners:
+
+====== ============ ===========
+corner setup (ns)   hold (ns)
+====== ============ ===========
+slow   +0.293       +0.055
+typ    +3.129       +0.081
+fast   +4.395       +0.051
+====== ============ ===========
+
+The worst setup path ends at ``alarm``, whose delay is bounded to 7.5 ns in
+every mode. Of the paths into the synchronizers' first stages, the worst hold
+slack was +0.127 ns at the fast corner, from the link receive FIFO's read
+pointer to its synchronizer.
 
 The technology LEF's current limits (``DCCURRENTDENSITY``) hold for 11 years
 at 105 C (SG13G2 Process Specification, section 2.15, Maximum Current

@@ -10,7 +10,8 @@ CHECKS_BAD := $(CHECKS_OUT)/negative
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset routing_layers
+OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset routing_layers \
+	scan_capture
 NETLIST_CHECKS := scan bist reset
 
 .PHONY: own-checks own-checks-negative own-bad-layouts $(addprefix own-check-,$(OWN_CHECKS)) $(addprefix own-negative-,$(OWN_CHECKS))
@@ -25,6 +26,7 @@ OWN_ROUTING_LAYERS = python3 tests/layout/routing_layers.py $(1)
 CHECKS_DEF := $(FLOW_BUILD)/final/orizaba_chip.def
 OWN_DECODER_LATENCY = DECODER_RTL_DIR=$(1) NUM_THREADS=4 bash tests/decoder/run.sh
 OWN_NETLIST = NETSIM_DIR=$(1) bash tests/netlist/run.sh $(2) $(CHECKS_NETLIST) $(CHECKS_CHAINS)
+OWN_SCAN_CAPTURE = bash tests/layout/scan_capture.sh $(CHECKS_NETLIST) $(SIGNOFF_OUT)/parasitics $(1) $(2)
 
 # ONE CHECK
 # $(1) is the check, $(2) its command, $(3) a sed expression that prints its figure from the log. A check
@@ -84,6 +86,10 @@ own-check-lane_spacing:
 
 own-check-decoder_latency:
 	$(call own_check,decoder_latency,$(call OWN_DECODER_LATENCY,rtl),s/^FIGURE decoder_latency_cycles ([0-9]+)$$/\1 cycles at width 32 (at most 30)/p)
+
+# Capture in the scan mode (scan enable low), which no sign-off mode times, on the sign-off's parasitics.
+own-check-scan_capture:
+	$(call own_check,scan_capture,$(call OWN_SCAN_CAPTURE,$(CHECKS_OUT)/scan_capture),s/^(PASS|FAIL)  scan_capture  (slow: .*; fast: .*)$$/\2/p)
 
 $(addprefix own-check-netlist_,$(NETLIST_CHECKS)): own-check-netlist_%:
 	$(call own_check,netlist_$*,$(call OWN_NETLIST,$(CHECKS_OUT)/netlist_$*,$*),s/^$* (PASS|FAIL): //p)
@@ -147,3 +153,18 @@ own-negative-decoder_latency:
 # The netlist script exits 0 only when each planted fault failed its check.
 $(addprefix own-negative-netlist_,$(NETLIST_CHECKS)): own-negative-netlist_%:
 	$(call own_negative,netlist_$*,! $(call OWN_NETLIST,$(CHECKS_BAD)/netlist_$*,--negative $*),^$* negative case FAILED as expected)
+
+# The bad inputs are capture constraints with 1 ns of hold uncertainty, and the scan mode's constraints
+# alone, which leave the scan enable high.
+own-negative-scan_capture:
+	@mkdir -p $(CHECKS_BAD)
+	printf 'source tests/layout/scan_capture.sdc\nset_clock_uncertainty -hold 1.0 [all_clocks]\n' > $(CHECKS_BAD)/capture_hold.sdc
+	printf 'set constraint_mode scan\nsource flow/constraints/orizaba_common.sdc\n' > $(CHECKS_BAD)/capture_shift.sdc
+	$(call own_negative,scan_capture_hold,$(call OWN_SCAN_CAPTURE,$(CHECKS_BAD)/scan_capture_hold,$(CHECKS_BAD)/capture_hold.sdc),^FAIL  scan_capture  slow: setup -?[0-9.]+ ns, hold -[0-9.]+ ns$$)
+	$(call own_negative,scan_capture_shift,$(call OWN_SCAN_CAPTURE,$(CHECKS_BAD)/scan_capture_shift,$(CHECKS_BAD)/capture_shift.sdc),scan_en is not held at 0)
+	@if grep -q '^PASS ' $(CHECKS_BAD)/scan_capture_hold.result \
+		&& grep -q '^PASS ' $(CHECKS_BAD)/scan_capture_shift.result; then \
+		echo "PASS scan_capture: 1 ns of hold uncertainty and a held scan enable each failed the check"; \
+	else \
+		echo "FAIL scan_capture: see $(CHECKS_BAD)/scan_capture_hold.log and scan_capture_shift.log"; \
+	fi > $(CHECKS_BAD)/scan_capture.result
