@@ -282,8 +282,9 @@ The chip is not signed off. These limits concern integration:
 * Scan capture. Our scan constraints hold ``scan_en`` high, so the sign-off
   times only the shift. Capture (``scan_en`` low) is timed by our own check
   ``scan_capture`` alone, which passed on run 041's database (worst setup
-  +0.293 ns, hold +0.051 ns), and the netlist simulations shift but do not
-  capture.
+  +0.293 ns, hold +0.051 ns). The capture simulation of the final netlist
+  compares each captured bit with the flop's own data input, so it checks
+  capture and unload, not the logic.
 * SRAM models. The kit gives the SRAM's Liberty at the slow and typical
   corners and at 1.32 V and -55 C, but none at -40 C. The flow times the
   fast corner on the -55 C view, and no timing of the fast corner can use a

@@ -287,9 +287,9 @@ CRC recheck enabled between flits               the CRC restarts at each flit's 
 Netlist simulations
 -------------------
 
-Three Icarus benches in ``tests/netlist/`` run on the final netlist, which the
+Four Icarus benches in ``tests/netlist/`` run on the final netlist, which the
 flow writes from the routed database without fill and bond pads
-(``tests/netlist/run.sh scan|bist|reset|all``). The kit's flop and latch
+(``tests/netlist/run.sh scan|bist|reset|capture|all``). The kit's flop and latch
 models get a 0.1 ns output delay in a copy made at run time, since without it
 bits are lost behind the clock tree. The script fails when Icarus 12 is found
 in place of 13, whose models leave the cells' delayed nets undriven.
@@ -314,6 +314,18 @@ in place of 13, whose models leave the cells' delayed nets undriven.
   value on, although ``in_first`` selects the initial value. Enumerating the
   83-gate cone of ``crc[3]`` over 200 values of the unknown bits always gave
   the same result, which shows the artefact for that bit only.
+* ``capture`` traces each chain in the netlist from its scan output back to
+  its scan input, through buffers, delay cells and lockup latches, and
+  writes the flops in chain order into an include for the bench. In the scan
+  mode it loads pseudo-random bits into every chain, drops ``scan_en`` for
+  one capture cycle with random values on the receive pins, samples every
+  flop's data input by name just before the capture edge, and unloads while
+  the next pattern loads. Each bit that leaves a chain must equal the data
+  input that its flop saw. Eight patterns are run, and more than half of the
+  sampled inputs must be known. The expected values come from the netlist
+  itself, so the bench shows that capture loads every flop from its data
+  input through the test clock muxes and that the unload order is right, not
+  that the logic is correct; equivalence covers that.
 
 ``tests/netlist/run.sh --negative`` plants one fault for each bench, and each
 must fail for that fault alone:
@@ -324,11 +336,17 @@ bench     bad input                                         what the bench saw
 scan      flop ``bist_done_core`` left out of its chain      chain 9 delivered after 414 cycles, not 415
 bist      bit 17 of row 37 of replay bank 2 stuck at 1       ``alarm`` high from cycle 339
 reset     the register behind ``link_tx_frame`` unreset      ``link_tx_frame`` unknown 2 ns after reset
+capture   the scan enable of a mid-chain flop in chain 3     chain 3 position 203 captured 1 where its
+          held high                                         data input was 0, in pattern 1
 ========= ================================================= ==========================================
 
 These benches have no timing. They show that every chain is stitched in order
 with its lockup latches passing data in the right cycle, not that the latches
-cover the clock skew, and scan capture is not simulated.
+cover the clock skew; ``scan_capture`` times capture.
+
+On run 041's final netlist ``capture`` compared 50,565 captured bits in eight
+patterns with no mismatch, and 2,043 sampled data inputs were unknown (384
+in each of the first four patterns, 2 to 320 in the others), in 263 s.
 
 Own sign-off checks
 -------------------
@@ -353,9 +371,10 @@ decoder_latency   the decoder bench's latency at width 32 is   a decoder with ei
 routing_layers    no signal wire or via of the routed DEF      the DEF with one segment moved up to
                   lies above Metal5 (port pins on the bond     TopMetal1
                   pads left out)
-netlist_scan,     the three netlist benches above              their ``--negative`` cases
+netlist_scan,     the four netlist benches above               their ``--negative`` cases
 netlist_bist,
-netlist_reset
+netlist_reset,
+netlist_capture
 scan_capture      setup and hold slack of capture in the scan  1 ns of hold uncertainty, and the scan
                   mode are not negative at any corner          mode's constraints with ``scan_en`` high
 ================= ============================================ ==========================================

@@ -10,9 +10,9 @@ CHECKS_BAD := $(CHECKS_OUT)/negative
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset routing_layers \
+OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset netlist_capture routing_layers \
 	scan_capture
-NETLIST_CHECKS := scan bist reset
+NETLIST_CHECKS := scan bist reset capture
 
 .PHONY: own-checks own-checks-negative own-bad-layouts $(addprefix own-check-,$(OWN_CHECKS)) $(addprefix own-negative-,$(OWN_CHECKS))
 

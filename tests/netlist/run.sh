@@ -8,9 +8,9 @@ if [ "${1:-}" = "--negative" ]; then
   shift
 fi
 case "${1:-}" in
-  scan|bist|reset) checks=$1 ;;
-  all) checks="scan bist reset" ;;
-  *) echo "usage: $0 [--negative] <scan|bist|reset|all> [netlist] [chains.rpt] (or NETSIM_NEGATIVE=1)"; exit 2 ;;
+  scan|bist|reset|capture) checks=$1 ;;
+  all) checks="scan bist reset capture" ;;
+  *) echo "usage: $0 [--negative] <scan|bist|reset|capture|all> [netlist] [chains.rpt] (or NETSIM_NEGATIVE=1)"; exit 2 ;;
 esac
 netlist=${2:-build/orizaba/final/orizaba_chip.v}
 report=${3:-build/orizaba/scan/scan_chains.rpt}
@@ -35,7 +35,7 @@ done
 missing=0
 for check in $checks; do
   reason=$problem
-  if [ $check = scan ] && [ ! -s "$report" ]; then
+  if { [ $check = scan ] || [ $check = capture ]; } && [ ! -s "$report" ]; then
     reason="$reason, $report missing"
   fi
   if [ -n "$reason" ]; then
@@ -99,6 +99,17 @@ run_check() {
         python3 $here/netlist_tool.py remove-reset "$netlist" link_tx_frame "$design" >> "$log" 2>&1 || design=""
       fi
       ;;
+    capture)
+      # The bench reads every flop's data input by name, in chain order, from a list made for this netlist.
+      if ! python3 $here/netlist_tool.py capture-flops "$netlist" "$report" "$out/capture_flops.svh" >> "$log" 2>&1; then
+        echo "BROKEN the chains of the netlist cannot be traced ($(grep -m1 ERROR "$log"))" > "$result"
+        return
+      fi
+      if [ "$negative" = 1 ]; then
+        design="$out/capture_negative.v"
+        python3 $here/netlist_tool.py hold-scan-enable "$netlist" "$report" "$design" >> "$log" 2>&1 || design=""
+      fi
+      ;;
   esac
   if [ -z "$design" ]; then
     echo "BROKEN cannot write the faulty netlist ($(tail -n 1 "$log"))" > "$result"
@@ -106,7 +117,7 @@ run_check() {
   fi
 
   # The kit's models draw "sorry: ifnone" for every flop; only the exit status counts.
-  if ! iverilog -g2012 $defines -I $here -s ${check}_tb -o "$out/$name.vvp" \
+  if ! iverilog -g2012 $defines -I $here -I $out -s ${check}_tb -o "$out/$name.vvp" \
       $here/${check}_tb.sv "$design" $models >> "$log" 2>&1; then
     echo "BROKEN the bench does not build" > "$result"
     return
@@ -120,7 +131,7 @@ run_check() {
   timeout $limit vvp -n "$out/$name.vvp" $arguments >> "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
-  verdict=$(grep -E "^(SCAN|BIST|RESET) (PASS|FAIL)" "$log" | tail -n 1)
+  verdict=$(grep -E "^(SCAN|BIST|RESET|CAPTURE) (PASS|FAIL)" "$log" | tail -n 1)
   if [ $status -eq 124 ]; then
     echo "BROKEN timed out after $limit s" > "$result"
   elif [ -z "$verdict" ]; then
@@ -157,6 +168,9 @@ for check in $checks; do
       summary="$(grep -Ec '^CONTROL .* known' "$log") of 6 control outputs known throughout"
       summary="$summary, $(grep -Ec '^DATA .* UNKNOWN' "$log") of 16 data pins unknown at times (not judged)"
       expected="^CONTROL link_tx_frame +UNKNOWN" ;;
+    capture)
+      summary=$(grep "^CAPTURE [0-9]* patterns" "$log" | sed 's/^CAPTURE //')
+      expected="^ERROR chain 3 position [0-9]+ captured" ;;
   esac
   set -f
   set -- $result

@@ -9,17 +9,7 @@ module scan_tb;
 
 `include "chip_instance.svh"
 
-  always #(SHIFT_PERIOD / 2.0) core_clk = ~core_clk;
-
-  // Chains 0 to 7 enter on link_rx_data and chains 8 to 15 on host_rx_data, and leave on the same bit of
-  // the transmit data.
-  wire [15:0] scan_out = {host_tx_data, link_tx_data};
-  reg  [15:0] scan_in;
-
-  always @(*) begin
-    link_rx_data = scan_in[7:0];
-    host_rx_data = scan_in[15:8];
-  end
+`include "scan_pins.svh"
 
   reg [1:0] sent [0:CHAINS-1][0:CYCLES-1];
   reg [1:0] seen [0:CHAINS-1][0:CYCLES-1];

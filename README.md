@@ -117,7 +117,7 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
 | `make synth floorplan gpl place scan cts grt route final gds` | the flow stages (`gpl` is global placement, `place` its repair and legalization); each saves a database and restarts only when its inputs' content changes |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run and our own checks |
-| `make own-checks` | our own checks on the final database: scan shift, memory BIST and four-state reset simulations of the final netlist, scan capture timing, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
+| `make own-checks` | our own checks on the final database: scan shift, scan capture, memory BIST and four-state reset simulations of the final netlist, scan capture timing, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
 | `make own-checks-negative` | each own check on a bad input, where it must fail |
 | `make views` | the hand-off views from the final database into `build/orizaba/handoff` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three RC corners, the SDC of each mode), each read back once; `make views-check-negative` shows the read-back failing on damaged views |
 | `make pinout`, `make pinout-check` | `doc/pinout.rst` from the final database, and its check against the interface document's pin table (`make pinout-check-negative` for the bad inputs) |
@@ -147,8 +147,7 @@ Known weaknesses, not in the pending list because no check fails on them:
 
 * The scan mode's constraints hold `scan_en` high, so the sign-off times
   only shift. Capture in the scan mode (`test_mode` high, `scan_en` low) is
-  timed by our own check `scan_capture` alone, and the scan netlist
-  simulation shifts but does not capture.
+  timed by our own check `scan_capture` alone, not by the sign-off.
 * CI reads the chains stitched on the global placement, a database that no
   later stage reads, so that it does not wait for the place stage's
   electrical repair (about 20 minutes). The repaired placement, the scan
