@@ -1,3 +1,24 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is 1.0's chip, byte for byte, built by a flow whose global
+placement is a stage of its own, so that CI runs the flow through global
+placement and passes in 9:11 (run 043), within its aim of 20 minutes. The
+release commit is 870b154. Run 044, its release run, ran
+``make signoff NUM_THREADS=8`` from a clean clone with an empty build folder
+on 2026-12-23 from 08:01 to 13:18 (5 h 17 min):
+
+.. code-block:: text
+
+   SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every stage database, the final DEF and the netlist equal run 041's, so the
+figures below stand for both releases. ``make views`` read back 12 of 12
+items and ``make pinout-check`` passed 18 of 18 on run 044's database. Later
+commits add two own checks, ``scan_capture`` (capture timing in the scan
+mode) and ``netlist_capture`` (a capture simulation of the final netlist),
+both passed on run 044's database. The record is ``runs/044-release.rst``.
+
 Release 1.0
 ===========
 
@@ -57,7 +78,8 @@ Open:
 * Weaknesses that no check fails on, listed in the README: capture in the
   scan mode is not timed, and the figures that rest on the SRAMs' typical
   Liberty and abstract are estimates (Integration notes, Known limits).
-* CI takes longer than its aim of 20 minutes (see CI below).
+* CI took longer than its aim of 20 minutes in 1.0 (see CI below); 1.0.1
+  brings it to 9:11.
 
 Views and how to build them
 ---------------------------
@@ -114,3 +136,6 @@ three lanes side by side. It passed on commit d421fb1 in 25:57, and in 28:20
 at 15 threads on commit 15ab8ee. That is above the aim of 20 minutes: the
 place stage's electrical repair sets it. Run 042 tried that repair at the
 slow corner alone (``runs/042-slow-corner-placement.rst``); it is not in 1.0.
+Release 1.0.1 instead runs CI through global placement, a stage of its own,
+with the chains stitched and legalized there for its checks; it passed in
+9:11 on 870b154 (``runs/043-ci-global-placement.rst``).

@@ -36,3 +36,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 041,2026-12-23,d421fb1 (release 1.0) from a clean clone and an empty build folder,GDS and whole sign-off (make signoff),0.046,0,0.051,88,0,938308,"release run: make signoff NUM_THREADS=8 from 00:49:09 to 06:35:06 (5 h 46 min), flow to GDS at 05:16; the final DEF and netlist byte for byte those of run 040; 10 overflow without capacity and 78 on tracks; 0 violations after the route and each of 11 ECO routes; flow slow setup +0.046, hold +0.055, fast hold +0.051; sign-off OPEN on the top-layer tool row alone, 29 passed, record 22 of 22 within 2% of run 040; power 115.86 mW (peak window), 116.29 mW (throughput window); IR VSS 0.614%, VDD 0.590%; electromigration 0.871; pinout 18 of 18; views 12 of 12 read back"
 042,2026-12-23,adfab20 (branch: d421fb1 with placement at the slow corner alone),GDS,-0.137,-0.259,0.051,90,0,n/a,"make gds NUM_THREADS=8 from an empty build folder beside run 041 at nice 19, 01:02:55 to 05:52:51; place stage 10.1 minutes against 21.5; CI's early sign-off and floorplan check pass on its scanned placement; 9,088 buffers in placement against 9,093; 10 overflow without capacity and 80 on tracks; the ECO rounds as they stand leave slow setup at -0.137 ns on host granted[5] to [7]; area not measured and sign-off not run; not in 1.0"
 043,2026-12-23,870b154 (global placement a stage of its own; CI through it),placement and CI,-0.123,-0.810,-0.683,n/a,n/a,n/a,"place stage timed on run 041's floorplan: repair_design 1177 s of 1354 s; gpl, place and scan rebuilt from run 041's floorplan at 8 threads: place and scan databases and reports byte for byte run 041's; .ci/run on a clean clone at 15 threads, empty HOME: 9 of 9 steps pass in 9:11 (551 s), sign-off lane 9:11, flow lane 5:44"
+044,2026-12-23,870b154 (release 1.0.1) from a clean clone and an empty build folder,GDS and whole sign-off (make signoff),0.046,0,0.051,88,0,938308,"release run: make signoff NUM_THREADS=8 from 08:01:45 to 13:18:55 (5 h 17 min), GDS at 12:11; every stage database and the final DEF and netlist byte for byte those of run 041; sign-off OPEN on the top-layer tool row alone, 29 passed, record 22 of 22; own checks pass; scan_capture and netlist_capture (later commits) pass on its database; views 12 of 12 read back; pinout 18 of 18"

@@ -12,10 +12,15 @@ for the host, and a memory BIST and 16 scan chains test the chip.
 
 <img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 041: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
-**Release 1.0, not signed off.** The release commit is d421fb1. Its release
-run, run 041, cloned the repository at that commit into a new folder with an
-empty build folder and ran `make signoff NUM_THREADS=8` on 2026-12-23 from
-00:49 to 06:35 (5 h 46 min): every stage from the RTL to the sealed and filled
+**Release 1.0.1, not signed off.** The release commit is 870b154, which makes
+global placement a stage of its own so that CI runs through it in 9:11
+(run 043). Its release run, run 044, cloned the repository at that commit
+into a new folder with an empty build folder and ran
+`make signoff NUM_THREADS=8` on 2026-12-23 from 08:01 to 13:18 (5 h 17 min),
+with the verdict `SIGNOFF OPEN` (29 passed, open: routing), and every stage
+database, the final DEF and the netlist are byte for byte those of run 041,
+the release run of 1.0 (`runs/044-release.rst`). Run 041 (commit d421fb1)
+ran `make signoff NUM_THREADS=8` from 00:49 to 06:35 (5 h 46 min): every stage from the RTL to the sealed and filled
 GDS, the whole sign-off and our own checks. The verdict is `SIGNOFF OPEN`:
 29 checks pass, among them DRC (no waiver), LVS, antennas, electrical,
 slack (setup +0.046 ns at the slow corner, hold +0.051 ns), clocks, IR drop,
@@ -140,7 +145,7 @@ without a colon. It now holds one row:
 * The sign-off's top-layer rule counts each port's pin on its bond pad,
   which the kit draws on TopMetal2, as a net above Metal5. We take this as a
   fault of the check (a `tool:` row in `signoff/pending`, tried again with
-  signoff 1.6d on runs 028 to 041), and our own check `routing_layers`,
+  signoff 1.6d on runs 028 to 044), and our own check `routing_layers`,
   which reads the routed DEF, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
