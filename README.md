@@ -29,8 +29,8 @@ mutants, the goals and the comparison with the recorded figures. Every one of
 our own checks passes (electromigration 0.871 of its limit). One item stays
 open, in `signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for
 which our own check `routing_layers` stands in. While that row stands, the
-chip is not signed off. Every figure below is run 041's unless its row names another source; the flow repeated
-run 040 exactly (the same DEF and netlist, byte for byte). The release note
+chip is not signed off. Every figure below is run 041's unless its row names another source, and run 044
+repeated each of them; the flow repeated run 040 exactly too (the same DEF and netlist, byte for byte). The release note
 is `doc/release.rst`, and the hand-off views are built by `make views`.
 
 ## Targets and results
