@@ -752,7 +752,16 @@ time to spare after them get later clocks (``skew.tcl``, see Clock tree),
 the design is routed globally again and setup repaired once more, and hold
 is repaired at the slow corner on placement estimates to 0.1 ns
 (``grt.tcl``); hold at the fast corner follows in a
-session of its own (``repair.tcl``). Until run 028 one session loaded both
+session of its own for the functional mode and another for the scan mode
+(``repair.tcl``). The routes take the SRAMs' last clock wires round the
+column, so their clocks arrive later than the estimates say: in run 049 the
+SRAM data inputs' hold, repaired here to 0.1 ns, read -0.243 ns at the slow
+corner and -0.106 ns at the fast corner once routed and extracted, and a
+shift path into the host capture registers, repaired in no stage before
+routing, read -0.07 ns. These hold repairs therefore ask 0.3 ns more at the
+SRAMs' clock pins (a hold uncertainty of 0.35 ns there in their sessions,
+``allow_sram_hold`` in ``setup.tcl``), and the scan mode's hold is repaired
+here too; the sign-off's uncertainty is unchanged. Until run 028 one session loaded both
 corners. The divided transmit clocks then took the slow latency up to their
 dividers at the fast corner too, and hold repair put 2.3 ns of delay cells on
 the functional reset synchronizer's output for removal misses at the
@@ -903,15 +912,16 @@ Each round fixes a class of violation that only the routed wires show:
 =========================== ======================================= =============================================
 round                       steps                                   why after routing
 =========================== ======================================= =============================================
-functional mode, slow       sramnets, sizeup, design, skew,         the routes' detours round the SRAMs and the
-                            setup, hold                             routed clock latencies are not in any estimate;
+functional mode, slow       sramnets, clockslew, sizeup, design,    the routes' detours round the SRAMs and the
+                            skew, setup, hold                       routed clock latencies are not in any estimate;
                                                                     the SRAM data inputs' hold (about 1 ns at the
                                                                     slow corner) follows the routed SRAM clocks
-functional mode, fast       detours, rails, design, sizeup, hold    the clock nets' routed loads set the rail
-                                                                    currents; the SRAM inputs allow 0.38 ns of
+functional mode, fast       detours, rails, design, sizeup,         the clock nets' routed loads set the rail
+                            synchold, hold                          currents; the SRAM inputs allow 0.38 ns of
                                                                     slew at the fast corner; fast hold follows
-                                                                    the first round's repairs
-scan mode, fast             hold                                    the shift paths' hold follows the same routes
+                                                                    the first round's repairs and the routed
+                                                                    leaf clock wires
+scan mode, fast             synchold, hold                          the shift paths' hold follows the same routes
 =========================== ======================================= =============================================
 
 The first round sizes drivers up before electrical repair, so that it works
@@ -922,6 +932,40 @@ taken out on the routed database: the nets that removing a buffer joins
 stopped the incremental global route (``GRT-0703``) in run 048's first
 round. Run 029 had no scan round and missed scan hold by 0.66 ns at the slow
 corner, from ``host_rx_data[4]`` to its capture register.
+
+Electrical repair in a round works with the antenna diodes taken off their
+nets. The resizer counts a diode's pin as a load and the sign-off does not:
+on run 049's routed database nine drivers read over the fanout limit of 8
+with their diodes (``place12332``: eight loads and four diodes, read as 12),
+while the sign-off's worst fanout was 7. Repair then built ``sg13g2_buf_2``
+trees under those nets, one of them in the functional reset's distribution,
+and recovery into the host's read registers fell from +1.64 ns before the
+rounds to +0.24 ns after them (+0.13 ns with the ``sramnets`` round). With
+the diodes off during repair (and the extraction read again so that the nets
+keep their wires) the rounds found no fanout violation, and the same routes
+ended at +0.396 ns. The diodes go back on their nets afterwards, and the
+antenna repair after routing judges them again.
+
+The ``clockslew`` step puts a repeater (``sg13g2_buf_8``) on a leaf clock
+net at the middle of its register clock pins whose slew is over 0.18 ns at
+the slow corner, driving those pins. The sign-off judges clock slew at the
+typical corner, to 150 ps, a corner that the flow does not load; run 049's
+sign-off found 152.9 ps at three host capture FIFO registers, whose leaf
+buffer stood about 400 um east of them, and the flow's slow extraction read
+0.2046 ns at the pin where the sign-off read 153.6 ps at the typical corner
+(a ratio of 1.33), so 0.18 ns stands for about 135 ps. On the routes of run
+049's rounds it found eight pins on two leaf nets.
+
+The ``synchold`` step gives a synchronizer's first stage a later clock (two
+``sg13g2_buf_2`` at its clock pin, ``skew.tcl``) where hold into its second
+stage is under the round's margin. The net between the stages is dont_touch,
+so hold repair cannot buffer it, and its hold margin rests on the clock tree
+alone: in run 049's rounds the two stages of the host beat FIFO's
+read-pointer synchronizer sat under leaf buffers 0.18 ns apart at the fast
+corner, and hold into the second stage ended at +0.038 ns. The first stage
+samples another clock's data, so no timed path into its data input loses by
+the later clock; the shift path into its scan input is repaired for hold
+after the step like any other.
 
 GDS
 ---

@@ -176,8 +176,10 @@ $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
 	cp $$previous $@
 	cat $(FLOW_BUILD)/cts/timing_func_slow.rpt $(FLOW_BUILD)/cts/timing_func_fast.rpt
 
-# Global route and its repairs at the slow corner, hold at the fast corner in a session of its own, then
-# the second global route with its electrical and antenna repair. Hold is repaired on placement estimates
+# Global route and its repairs at the slow corner, hold at the fast corner in the functional and scan
+# modes in sessions of their own (run 049's routed database missed hold by 0.07 ns on a shift path into
+# the host capture registers, which no stage before it repaired), then the second global route with its
+# electrical and antenna repair. Hold is repaired on placement estimates
 # to 0.1 ns here, since they understate the routed wires.
 GRT_HOLD_MARGIN := 0.1
 
@@ -185,6 +187,10 @@ $(GRT_DB): $(FLOW_BUILD)/grt/inputs.sha256
 	$(call run_stage,grt/grt.log,HOLD_MARGIN=$(GRT_HOLD_MARGIN) CORNERS=slow $(OPENROAD) flow/scripts/grt.tcl)
 	$(call run_stage,grt/repair_func_fast.log,REPAIR_IN=$(FLOW_BUILD)/grt/repair_slow.odb \
 		REPAIR_OUT=$(FLOW_BUILD)/grt/repair_func_fast.odb REPAIR_STAGE=grt MODE=func CORNERS=fast REPAIR_STEPS=hold \
+		HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
+		$(OPENROAD) flow/scripts/repair.tcl)
+	$(call run_stage,grt/repair_scan_fast.log,REPAIR_IN=$(FLOW_BUILD)/grt/repair_func_fast.odb \
+		REPAIR_OUT=$(FLOW_BUILD)/grt/repair_scan_fast.odb REPAIR_STAGE=grt MODE=scan CORNERS=fast REPAIR_STEPS=hold \
 		HOLD_MARGIN=$(GRT_HOLD_MARGIN) \
 		$(OPENROAD) flow/scripts/repair.tcl)
 	$(call run_stage,grt/grt_route.log,CORNERS="slow fast" $(OPENROAD) flow/scripts/grt_route.tcl)
@@ -217,12 +223,14 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 
 # ECO rounds on the routed database, each in one mode at one corner, on extracted parasitics scaled to the
 # sign-off's RC corner: for example func:slow:design+setup or func:fast:hold (steps: detours, sramnets,
-# design, skew, setup, hold, sizeup, rails; eco_repair.tcl and rail_currents.tcl describe them). Each round
+# clockslew, design, skew, synchold, setup, hold, sizeup, rails; eco_repair.tcl and rail_currents.tcl describe them). Each round
 # extracts in a session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says
 # why). The default is three rounds:
 # - the functional mode at the slow corner: repeaters on the long routed nets into and out of the SRAMs
 #   (sramnets, eco_detours.py; run 049's sign-off found receive bank 1's A_BIST_ADDR[0] at 1.535 ns of slew
-#   without them, on 2,358 um of routed path), drivers of pins over their slew or capacitance limits on the
+#   without them, on 2,358 um of routed path), repeaters on leaf clock nets whose register clock pins are
+#   over 0.18 ns of slew (clockslew: the sign-off's 150 ps at the typical corner, which the flow does not
+#   load; eco_repair.tcl), drivers of pins over their slew or capacitance limits on the
 #   extraction sized up (sizeup, since electrical repair counts a net that it has stripped of its parasitics
 #   as repaired, run 035), electrical repair, later clocks for registers under the setup margin with time to
 #   spare after them (skew), setup, and hold, which at the slow corner is the SRAM data inputs' (their hold
@@ -230,15 +238,17 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 # - the functional mode at the fast corner: repeaters on nets routed over 2,500 um and clock sinks moved off
 #   leaves whose wire to them runs round the SRAMs (detours), clock buffers that overload a Metal1 rail section between two
 #   strap via stacks move apart (rails, at the fast corner, whose currents are the highest), electrical
-#   repair and sizeup against the fast corner's limits (the SRAM inputs allow 0.38 ns of slew there), and
-#   hold;
-# - the scan mode at the fast corner: hold of the shift paths.
+#   repair and sizeup against the fast corner's limits (the SRAM inputs allow 0.38 ns of slew there), a
+#   later clock for a synchronizer's first stage where hold into its second stage is under the margin
+#   (synchold, since the net between them is dont_touch; skew.tcl), and hold;
+# - the scan mode at the fast corner: synchold again, and hold of the shift paths.
 # Each round's class of violation comes from the routed wires themselves: the estimates before routing
 # take the sign-off's corner scaling and margins, but not the routes' detours round the SRAMs or the
 # clock nets' routed loads.
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
-ECO_ROUNDS ?= func:slow:sramnets+sizeup+design+skew+setup+hold func:fast:detours+rails+design+sizeup+hold scan:fast:hold
+ECO_ROUNDS ?= func:slow:sramnets+clockslew+sizeup+design+skew+setup+hold func:fast:detours+rails+design+sizeup+synchold+hold \
+	scan:fast:synchold+hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to

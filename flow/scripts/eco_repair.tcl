@@ -126,6 +126,46 @@ proc size_up_drivers {} {
     puts "sizeup: $sized drivers sized up, [llength [electrical_violators]] pins still over their limits"
 }
 
+# CLOCK SLEW AT THE SINKS (the clockslew step)
+# The sign-off judges the clocks' slew at the registers at the typical corner, to 150 ps, a corner that
+# the flow does not load. Run 049's sign-off found 152.9 ps at three host capture FIFO registers (three of
+# 6,650 clock pins), whose leaf buffer stood about 400 um east of them; the flow's slow-corner extraction
+# read 0.2046 ns where the sign-off read 153.6 ps at the typical corner, a ratio of 1.33. Clock pins over
+# this bound (ns) at the slow corner, about 135 ps at the typical one, get a repeater (sg13g2_buf_8) at the
+# middle of the pins over it on their leaf net, driving those pins.
+set clock_slew_bound 0.18
+proc clock_slew_violators {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::clock_slew_bound} { lappend pins $pin }
+    }
+    return $pins
+}
+proc repeat_clock_leaves {prefix} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set leaves [dict create]
+    foreach pin [clock_slew_violators] {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set index 0
+    dict for {leaf pins} $leaves {
+        incr index
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend xs [expr {double($x) / $dbu}]
+            lappend ys [expr {double($y) / $dbu}]
+        }
+        set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+        set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net \
+            -location [list $x $y] -load_pins $pins
+        puts "$prefix: [llength $pins] clock pins of $leaf get a repeater at ([format %.1f $x], [format %.1f $y]) um"
+    }
+}
+
 # Nets that repair changes lose their extracted parasitics and get none in their place (EST-0027: no
 # estimate is set up beside the extraction), so repair judges them as bare pins. On run 031 the last
 # round's setup repair read +0.051 ns in its session and -0.527 ns once routed and extracted. Each repair
@@ -140,6 +180,34 @@ set eco_hold_margin 0.07
 proc read_round_parasitics {} {
     read_spef -reduce $::env(ECO_SPEF)
 }
+# The resizer counts an antenna diode's pin as a load, and the sign-off does not: on run 049's routed
+# database place12332 drove eight loads and four diodes, and the resizer's fanout check read 12 against the
+# limit of 8 (nine such drivers, none over the limit in the sign-off's electrical check, whose worst was 7).
+# Electrical repair then built sg13g2_buf_2 trees under those nets, one of them in the functional reset's
+# distribution, and recovery into the host's read registers fell from +1.64 ns to +0.13 ns once routed.
+# The diodes come off their nets while electrical repair runs, with the extraction read again so that the
+# nets keep their wires, and go back on their nets afterwards; the antenna repair after routing judges
+# them again.
+proc detach_antenna_diodes {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            lappend detached [list $iterm $net]
+            $iterm disconnect
+        }
+    }
+    puts "[llength $detached] antenna diodes taken off their nets for electrical repair"
+    return $detached
+}
+proc attach_antenna_diodes {detached} {
+    foreach pair $detached {
+        lassign $pair iterm net
+        $iterm connect $net
+    }
+}
 foreach step $::env(ECO_STEPS) {
     switch $step {
         detours - sramnets {
@@ -148,7 +216,10 @@ foreach step $::env(ECO_STEPS) {
         }
         design {
             for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+                set detached [detach_antenna_diodes]
+                read_round_parasitics
                 repair_electrical
+                attach_antenna_diodes $detached
                 read_round_parasitics
             }
         }
@@ -164,7 +235,9 @@ foreach step $::env(ECO_STEPS) {
         }
         hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 }
         skew { delay_failing_captures skew $eco_setup_margin; read_round_parasitics }
+        synchold { delay_held_launches ${tag}_synchold $eco_hold_margin; read_round_parasitics }
         sizeup { size_up_drivers }
+        clockslew { repeat_clock_leaves ${tag}_clockslew; read_round_parasitics }
         rails { spread_rail_currents }
         default { stop_if 1 "unknown ECO step $step" }
     }

@@ -86,6 +86,7 @@ repair_timing -setup -setup_margin $::setup_margin -repair_tns 100
 # covers what the estimates leave out: run 025 repaired to 0.05 and missed by 0.17 ns at the fast corner
 # once extracted.
 estimate_parasitics -placement
+allow_sram_hold
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-set start_database $::env(FLOW_BUILD)/grt/repair_func_fast.odb
+set start_database $::env(FLOW_BUILD)/grt/repair_scan_fast.odb
 source flow/scripts/setup.tcl
 source flow/scripts/reports.tcl
 set block [ord::get_db_block]

@@ -19,6 +19,7 @@ if {$mode eq "func"} { source flow/scripts/transmit_hold.tcl }
 # the scan inputs.
 estimate_parasitics -placement
 set_max_transition 0.75 [current_design]
+if {$::env(REPAIR_STAGE) eq "grt"} { allow_sram_hold }
 
 if {"setup" in $::env(REPAIR_STEPS)} { remove_rebuffer_chains }
 

@@ -104,6 +104,24 @@ proc stop_if {condition message} {
     }
 }
 
+# HOLD AT THE SRAM DATA INPUTS BEFORE ROUTING
+# The routes take the SRAMs' last clock wires round the column, and their clocks arrive later than the
+# placement estimates say: in run 049 the data inputs' hold, repaired at the global-route stage to 0.1 ns on
+# those estimates, read -0.243 ns at the slow corner and -0.106 ns at the fast corner once routed and
+# extracted (replay bank 1's A_DIN[50], whose clock pin's last wire carried 0.22 pF). The global-route
+# stage's hold repairs therefore ask this much more (ns) at the SRAMs' clock pins, on top of the
+# constraints' hold uncertainty; the sign-off's own uncertainty is unchanged.
+set sram_hold_allowance 0.3
+proc allow_sram_hold {} {
+    set constraints [read [open flow/constraints/orizaba_common.sdc]]
+    stop_if {![regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} $constraints -> uncertainty]} \
+        "no hold uncertainty in the common constraints"
+    set pins [get_pins -quiet *u_sram/A_CLK]
+    stop_if {[llength $pins] != 6} "[llength $pins] SRAM clock pins found, not 6"
+    set_clock_uncertainty -hold [expr {$uncertainty + $::sram_hold_allowance}] $pins
+    puts "SRAM clock pins: hold uncertainty [expr {$uncertainty + $::sram_hold_allowance}] ns for repair"
+}
+
 proc read_constraints {mode} {
     tee -quiet -variable messages [list read_sdc flow/constraints/orizaba_$mode.sdc]
     puts $messages
