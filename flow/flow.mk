@@ -241,6 +241,8 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 #   repair and sizeup against the fast corner's limits (the SRAM inputs allow 0.38 ns of slew there), a
 #   later clock for a synchronizer's first stage where hold into its second stage is under the margin
 #   (synchold, since the net between them is dont_touch; skew.tcl), and hold;
+#   every hold step ends with a delay cell at each data pin that hold repair left under the margin
+#   (mend_hold in eco_repair.tcl, since repair can stop without a buffer there, RSZ-0064);
 # - the scan mode at the fast corner: synchold again, and hold of the shift paths.
 # Each round's class of violation comes from the routed wires themselves: the estimates before routing
 # take the sign-off's corner scaling and margins, but not the routes' detours round the SRAMs or the

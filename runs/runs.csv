@@ -46,3 +46,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 052,2026-12-24,"81d7b35 (flow of release 1.1), .ci/run from a clean clone, empty HOME, 15 threads",CI,n/a,n/a,n/a,n/a,n/a,n/a,"9 of 9 steps pass in 6:11 (371 s) beside runs 049 and 050; sign-off lane 6:11, flow lane 5:55 (gpl-scan 4:26 with timing-driven global placement); earlier attempts in the same clone: on 7ca893a gpl-scan, early and floorplan-check failed (no free site for a spare cluster, fixed in 594702e), on 594702e 9 of 9 passed in 10:44"
 049,2026-12-24,"flow of release 1.1 from a clean clone (last flow commit after 81d7b35), make signoff NUM_THREADS=8",GDS and whole sign-off,0.244,0,0.030,0,0,1477801,"started 23:31 and again three times after faults of the new flow in the same folder (spare site, synchronizer buffer, dont_touch at stitching) and the fast ECO round's change; last start 01:03, GDS 02:01; place +0.400; scan chains 407 to 421, 21 lockups, 53 spare flops; first and second global route overflow 0; 0 route and antenna violations; routed before ECO: setup +0.392, hold -0.243 slow and -0.106 fast; three ECO rounds; flow final setup +0.244, hold +0.071 slow and +0.030 fast; sign-off FAIL: 26 passed, failed clocks (152.9 ps at 3 host FIFO registers, typ), electrical (receive bank 1 A_BIST_ADDR[0] 1.535 ns), record (5 of 22 figures changed by the flow); DRC and LVS clean, slack 60 of 60 (+0.244/+0.030), power 110.85 mW, IR VSS 0.599% VDD 0.524%, electromigration 0.735"
 050,2026-12-24,"flow of release 1.1, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final,0.367,0,0.070,0,0,1475651,"at 4 threads and density 0.60 the global placement and place stage were byte for byte run 049's; at 0.62 the placement differs: place +0.233; overflow 0 in both global routes; 0 route violations; routed before ECO setup -0.060, hold -0.173 slow, -0.102 fast; flow final setup +0.367, hold +0.185 slow and +0.070 fast; sign-off timing in its record"
+054,2026-12-24,"d2db6a7's global-route, route and ECO scripts by hand on run 049's clock-tree and routed databases",final and sign-off timing,0.299,0,0.076,0,0,n/a,"part A, ECO rounds with antenna diodes off during electrical repair on run 049's routes: setup +0.396 (was +0.126, recovery), hold +0.068/+0.040, sign-off timing 7 of 8 (clock slew 153.63 ps typ at 3 pins); part B, global-route stage with 0.3 ns more hold at the SRAM clock pins and scan hold at 4 threads: 202/410/6 hold buffers, overflow 0/0, 0 route violations, routed before ECO setup +0.298 and hold +0.007 in every mode and corner; part C, the three rounds of d2db6a7 on part B's routes at 8 threads in 27 min: sign-off timing 8 of 8, setup +0.29857, hold +0.076214, clock slew 83.71 ps, worst fanout 8"
+057,2026-12-24,"d2db6a7, .ci/run from a clean clone, empty HOME, 15 threads",CI,n/a,n/a,n/a,n/a,n/a,n/a,"9 of 9 steps pass in 8:58 (538 s) beside the release run 055 (routing, 8 threads) and run 056 (4 threads), load average up to 22 on 15 cores; sign-off lane 7:01 (ci-signoff), flow lane 8:55 (synth 0:54, gpl-scan 7:19 with timing-driven global placement, early 0:37, floorplan check 0:05)"

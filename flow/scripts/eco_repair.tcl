@@ -166,6 +166,43 @@ proc repeat_clock_leaves {prefix} {
     }
 }
 
+# HOLD LEFT BY REPAIR
+# Hold repair can leave an endpoint under the margin without a buffer (RSZ-0064): in the scan round of the
+# second placement (run 056) it placed none for the shift path into u_core.rxbuf_data[6]'s scan input,
+# left at -0.060 ns. Each data pin that it leaves under the round's hold margin gets a delay cell
+# (sg13g2_dlygate4sd1_1, about 0.09 ns at the fast corner) at the pin, in up to three passes. Nets that
+# are dont_touch (a synchronizer's first stage, see synchold) and ports are left out. In a session on run
+# 056's second-round database in the scan mode, one cell took that pin to +0.028 ns.
+proc mend_hold {prefix} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set index 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $::eco_hold_margin] {
+            set pin [get_property $path endpoint]
+            if {[get_cells -quiet -of_objects $pin] eq ""} continue
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} continue
+            set db_net [sta::sta_to_db_net $net]
+            if {$db_net eq "NULL" || [$db_net isDoNotTouch]} continue
+            lappend pins [list [get_full_name $pin] [get_property $path slack]]
+        }
+        if {![llength $pins]} break
+        foreach pair $pins {
+            lassign $pair name slack
+            set pin [sta::find_pin $name]
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr index
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name ${prefix}_$index \
+                -net_name ${prefix}_${index}_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -load_pins [list $pin]
+            puts "$prefix: $name at [format %.3f $slack] ns gets a delay cell (pass $pass)"
+        }
+    }
+    puts "$prefix: $index delay cells"
+}
+
 # Nets that repair changes lose their extracted parasitics and get none in their place (EST-0027: no
 # estimate is set up beside the extraction), so repair judges them as bare pins. On run 031 the last
 # round's setup repair read +0.051 ns in its session and -0.527 ns once routed and extracted. Each repair
@@ -233,7 +270,10 @@ foreach step $::env(ECO_STEPS) {
                 report_worst_slack -max -digits 3
             }
         }
-        hold { repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 }
+        hold {
+            repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+            mend_hold ${tag}_holdcell
+        }
         skew { delay_failing_captures skew $eco_setup_margin; read_round_parasitics }
         synchold { delay_held_launches ${tag}_synchold $eco_hold_margin; read_round_parasitics }
         sizeup { size_up_drivers }
