@@ -6,16 +6,16 @@ orizaba,bench_scrub_pass_cycles,5457
 orizaba,bench_throughput_end_ns,232117
 orizaba,bench_throughput_start_ns,23617
 orizaba,bench_tx_flit_cycles,128
-orizaba,cell_area_um2,938308
+orizaba,cell_area_um2,926133
 orizaba,core_area_um2,2.81958e+06
 orizaba,die_area_um2,5.8564e+06
-orizaba,excepted_endpoints,4154
+orizaba,excepted_endpoints,4160
 orizaba,exceptions,9
-orizaba,hold_slack_ns,0.050835
+orizaba,hold_slack_ns,0.076214
 orizaba,max_delays_ns,7.5
 orizaba,period_ns,7.5
-orizaba,power_mw,115.856
-orizaba,setup_slack_ns,0.046365
+orizaba,power_mw,110.952
+orizaba,setup_slack_ns,0.298567
 orizaba,synth_cells,47230
-orizaba,timed_endpoints,48078
-orizaba,wire_length_um,4.32412e+06
+orizaba,timed_endpoints,48249
+orizaba,wire_length_um,3.82164e+06
