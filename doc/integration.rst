@@ -36,14 +36,15 @@ Each core supply pad has its own strap to the core ring, and no other pad
 feeds the core. The specification limits the static drop to 2% per core rail
 at 1.25 times the peak workload, fed only by the ten core pads, and the grid
 was sized on that. Over the peak workload window the sign-off's drop analysis
-of run 041 read 0.61% on VSS and 0.59% on VDD against 1.6% at the workload.
-Our electromigration check of run 041 read 0.871 of its limit
-on that analysis's currents at 1.25 times the workload. By element class the
-worst figures were 0.871 on the cells' Metal1 rails, 0.125 in the via stacks,
-0.228 at the SRAMs' supply pins and grid, 0.168 on the core straps, 0.218 on
-the core ring and its joints, 0.347 on the pad straps and their vias, and
-0.036 in the pad cells and bond pads (the check's table of classes, on run
-041's database). Both figures count on
+of run 058, release 1.1's release run, read 0.603% on VSS and 0.524% on VDD
+against 1.6% at the workload (release 1.0.1: 0.61% and 0.59%). Our
+electromigration check read 0.772 of its limit on that analysis's currents at
+1.25 times the workload (0.871 in 1.0.1). By element class the worst figures
+were 0.772 on the cells' Metal1 rails, 0.119 in the via stacks, 0.210 at the
+SRAMs' supply pins and grid, 0.160 on the core straps, 0.208 on the core ring
+and its joints, 0.320 on the pad straps and their vias, and 0.033 in the pad
+cells and bond pads (the check's table of classes, on run 055's database,
+which run 058 rebuilt byte for byte). Both figures count on
 all ten core pads being bonded, so every one of them must be bonded. The drop
 analysis leaves the pads' own current out, so no figure of ours covers the
 I/O rails.
@@ -88,12 +89,12 @@ for hold on top of them. Every output is timed into 10 pF and driven by a
 their pins within 7.5 ns of their registers' clock edge, and ``rst_n`` is an
 asynchronous input.
 
-In run 041 the sign-off's slack check passed all 60 of its items, which
-include these port budgets and the output hold at every corner. Its worst
-setup slack anywhere in the chip was +0.046 ns at the slow corner and its
-worst hold slack +0.051 ns. The slack at each port was not recorded, so we
-give no window wider than the budgets above. These are the figures of run 041,
-the release run.
+In run 058, release 1.1's release run, the sign-off's slack check passed all
+60 of its items, which include these port budgets and the output hold at every
+corner. Its worst setup slack anywhere in the chip was +0.299 ns at the slow
+corner and its worst hold slack +0.076 ns (release 1.0.1: +0.046 and
++0.051 ns). The slack at each port was not recorded, so we give no window
+wider than the budgets above.
 
 Reset and bring-up
 ------------------
@@ -188,9 +189,10 @@ chains         scan in                     scan out
 
 Scan inputs must be valid from 10.0 ns after the rising edge of ``core_clk``
 until the next rising edge. Scan outputs change no earlier than 0.0 ns after
-the edge and are valid from 10.0 ns before the next one. In run 041 the scan
-stage stitched chains of 405 to 416 flops with 18 lockup latches, and the
-shift simulation of its final netlist found the same lengths. The stage lists every chain with its length
+the edge and are valid from 10.0 ns before the next one. In run 058 the scan
+stage stitched chains of 407 to 421 flops, 53 of them spare flops, with 21
+lockup latches, and the shift simulation of its final netlist found the same
+lengths. A spare flop shifts like any other; its data input is tied low. The stage lists every chain with its length
 and its first and last flop in ``build/orizaba/scan/scan_chains.rpt``.
 
 The memory BIST runs March C- on all six SRAMs through their BIST ports at
@@ -200,7 +202,7 @@ the core clock:
    ``test_mode`` and ``scan_en`` low. Release ``rst_n`` and keep
    ``bist_mode`` high. The receive clocks need not run.
 #. ``bist_done`` rises when all six SRAMs are tested, 2,571 core cycles after
-   ``rst_n`` is released in the simulation of run 041's final netlist.
+   ``rst_n`` is released in the simulation of run 058's final netlist.
    ``alarm`` rises at the first mismatch. Both hold until ``rst_n``.
 #. To return to the functional mode, assert ``rst_n``, lower ``bist_mode``
    and release ``rst_n``.
@@ -254,8 +256,8 @@ generated clock of ``core_clk`` / 2 on each forwarded clock pin, with
 ``core_clk``. Each arc holds the late value of its corner only, without
 derates or uncertainty, and the scan and BIST modes have no model.
 
-The GDS of run 041 passed the sign-off's DRC, with no waiver, and its LVS,
-and each view of run 041 was read back once by ``make views`` (the netlist
+The GDS of run 058 passed the sign-off's DRC, with no waiver, and its LVS,
+and each view of run 058 was read back once by ``make views`` (the netlist
 with its SPEF gave the sign-off's functional slack at every corner).
 
 Known limits
@@ -267,8 +269,8 @@ The chip is not signed off. These limits concern integration:
   last word to its last corrected word at the built width of 16. The
   specification's limit is 30 cycles at the planned width of 32, where the
   decoder takes 24 (decoder unit bench, and own check ``decoder_latency`` of
-  run 041). The same width sets the scrub pass at full load to 5,457 core
-  cycles (sign-off bench, run 041), within the specification's 6,000 at width
+  run 058). The same width sets the scrub pass at full load to 5,457 core
+  cycles (sign-off bench, run 058), within the specification's 6,000 at width
   16.
 * Top layer. The sign-off's top-layer rule counts ports as well as wires,
   and the ports of this padded chip are its bond pads, which the kit draws on
@@ -276,14 +278,14 @@ The chip is not signed off. These limits concern integration:
   a chip whose ports are bond pads, so it stays on the sign-off's pending
   list (``signoff/pending``) as a ``tool:`` row. Our own check
   ``routing_layers`` stands in for it and found no signal wire or via above
-  Metal5 in run 041 (0 of 894,171 segments).
+  Metal5 in run 058 (0 of 813,746 segments).
 * Output load. The kit's Liberty of the 16 mA output pad limits its pin to
   2.1 pF, while its tables reach 15 pF. The outputs are timed into 10 pF, and
   sign-off holds that load to the tables' range.
 * Scan capture. Our scan constraints hold ``scan_en`` high, so the sign-off
   times only the shift. Capture (``scan_en`` low) is timed by our own check
-  ``scan_capture`` alone, which passed on run 041's database (worst setup
-  +0.293 ns, hold +0.051 ns). The capture simulation of the final netlist
+  ``scan_capture`` alone, which passed on run 058's database (worst setup
+  +0.912 ns, hold +0.076 ns). The capture simulation of the final netlist
   compares each captured bit with the flop's own data input, so it checks
   capture and unload, not the logic.
 * SRAM models. The kit gives the SRAM's Liberty at the slow and typical
@@ -299,8 +301,8 @@ estimates:
 * SRAM timing at the fast corner, in the sign-off's slack and in the
   Liberty model of that corner;
 * SRAM power, which comes from the typical Liberty's energy for each pin
-  toggle (the kit gives the SRAM no leakage) and is part of the 115.9 mW at
-  the peak workload (sign-off at the typical corner, run 041);
+  toggle (the kit gives the SRAM no leakage) and is part of the 110.95 mW at
+  the peak workload (sign-off at the typical corner, run 058);
 * the drop at the SRAMs and the current in their supply pins and in the
   Metal5 straps over them, since the drop analysis and our electromigration
   check see each macro only as its abstract's supply pins at that power, and

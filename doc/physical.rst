@@ -1012,36 +1012,36 @@ before that band.
 Status of the flow
 ------------------
 
-The flow of release 1.1 is the one described above. Its stages reached the
-routed database in run 048 (without timing-driven global placement) and in
-run 049 (the whole flow from a clean clone); runs 045 to 047 judged its
-parts:
+The flow of release 1.1 is the one described above, and run 058, from a
+clean clone of the release commit at 8 threads, is its release run. Runs 045
+to 054 judged its parts, and run 055 built commit d2db6a7, whose figures were
+recorded; run 058 rebuilt run 055's databases byte for byte, and run 059
+is the second placement of the release commit:
 
-=============================================== ============== ============== ==============
-figure                                          run 045        run 047        run 048
-=============================================== ============== ============== ==============
-flow                                            1.0.1          1.0.1, timing- 1.1 without
-                                                               driven gpl     timing-driven
-                                                                              gpl
-place stage, setup (all corners)                -0.123 ns      +0.514 ns      +0.031 ns
-first global route overflow                     10 and 78      0              0
-routed, before ECO, setup (slow)                -1.015 ns      -0.122 ns      -0.151 ns
-routed, before ECO, hold (worst)                -0.281 ns      not timed      -0.278 ns
-ECO rounds                                      eleven         not run        three, by hand
-after the ECO rounds, setup / hold              see run 041    not run        +0.164 / +0.070 ns
-=============================================== ============== ============== ==============
+=============================================== ============== ============== ============== ==============
+figure                                          run 045        run 049        run 055        run 059
+=============================================== ============== ============== ============== ==============
+flow                                            1.0.1          1.1 before     1.1 (d2db6a7), 1.1, second
+                                                               d2db6a7        8 threads      placement
+place stage, setup (all corners)                -0.123 ns      +0.400 ns      +0.400 ns      +0.233 ns
+global route overflow, first / second           10 + 78        0 / 0          0 / 0          0 / 0
+routed, before ECO, setup (slow)                -1.015 ns      +0.392 ns      +0.298 ns      +0.142 ns
+routed, before ECO, hold (worst)                -0.281 ns      -0.243 ns      +0.007 ns      -0.047 ns
+ECO rounds                                      eleven         three          three          three
+after the ECO rounds, sign-off setup / hold     see run 041    +0.244 /       +0.299 /       +0.450 /
+                                                               +0.030 ns      +0.076 ns      +0.027 ns
+=============================================== ============== ============== ============== ==============
 
-The routed figures are the flow's extraction, scaled as the sign-off scales
-it, in every mode at the slow and fast corners (the route-timing stage); the
-sign-off itself was not run on runs 045 to 048. Run 049 built the whole
-flow from a clean clone: its routed database met setup by 0.392 ns before
-any ECO round and missed hold by 0.243 ns at the slow corner (SRAM data
-inputs), both global routes had no overflow, and after the three ECO rounds
-the flow read setup +0.244 ns and hold +0.071 ns at the slow corner and
-+0.030 ns at the fast one. Run 050, a second placement (4 threads, density
-0.62), read +0.367 ns and +0.070 ns. Their records give the sign-off. Release 1.0.1's chip (runs 040, 041 and 044) closed with setup
-+0.046 ns and hold +0.051 ns at sign-off through eleven ECO rounds, from
--1.015 ns before them.
+The routed figures before ECO are the flow's extraction, scaled as the
+sign-off scales it, in every mode at the slow and fast corners (the
+route-timing stage); the figures after the rounds are the sign-off's. Run
+049's sign-off failed its electrical check (an SRAM BIST net routed round
+the column) and its clock check (152.9 ps at three host FIFO registers); the
+``sramnets`` and ``clockslew`` steps came from them. Run 055's rounds left no
+pin for ``mend_hold``, which came after it, and run 058 rebuilt run 055's
+databases byte for byte (its record). Release 1.0.1's chip (runs 040, 041
+and 044) closed with setup +0.046 ns and hold +0.051 ns at sign-off through
+eleven ECO rounds, from -1.015 ns before them.
 
 Earlier passes
 ~~~~~~~~~~~~~~

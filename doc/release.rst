@@ -1,3 +1,108 @@
+Release 1.1
+===========
+
+Release 1.1 is the base for the next chip's ECOs: release 1.0.1's RTL
+(frozen at 1083e6d, with 0a55062), floorplan outline, pads, SRAM places and
+limits, closed by the main flow with margin, with no global-route overflow
+and with spare cells for metal-only changes.
+
+**The chip is not signed off.** As in 1.0 and 1.0.1, one item of the
+sign-off stays open, the ``tool:`` row for the top-layer rule in
+``signoff/pending``: the rule counts ports as well as wires, and the ports
+of this padded chip are its bond pads on TopMetal2. Our own check
+``routing_layers`` stands in for it (0 of 813,746 signal segments above
+Metal5). Every other check of the sign-off and every one of our own checks
+passes on the release run.
+
+Release run
+-----------
+
+The release commit is 038c936. Run 058 cloned the repository at 038c936 into
+a new folder with its build folder linked to a new, empty folder and ran
+``make signoff NUM_THREADS=8`` on 2026-12-24 (from 06:12:58 to 08:11:27, 1 h 58 min). Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The record is ``runs/058-release.rst``. The figures in ``runs/signoff.csv``
+were recorded from run 055, the build of commit d2db6a7 at 8 threads
+(``runs/055-recording-run.rst``); the release commit adds to d2db6a7's flow
+only ``mend_hold``, a step of the ECO rounds that acts where hold repair
+leaves a pin under the margin, and in run 055 it would have found none.
+
+Closure
+-------
+
+=============================================== ======================================
+figure                                          run 058
+=============================================== ======================================
+setup, slow corner, functional and BIST         +0.299 ns (scan +0.912 ns)
+hold, worst over every mode and corner          +0.076 ns (fast corner); +0.215 ns
+                                                slow, +0.131 ns typical
+routed database before ECO (flow's extraction)  setup +0.298 ns, hold +0.007 ns
+routed database before ECO (sign-off timing)    setup +0.2983 ns, hold +0.0069 ns; slew
+                                                open at 4 SRAM pins and 7 clock pins
+                                                (run 060)
+ECO rounds                                      three
+global route overflow, first and second route   0 and 0
+detailed route violations                       0
+clock slew, typical corner                      83.7 ps (limit 150 ps)
+power over the peak window, typical corner      110.95 mW
+static drop, VSS and VDD                        0.603% and 0.524% (limit 1.6%)
+electromigration                                0.772 of 70% of the DC limit at 1.25 x
+spare cells                                     371 in 53 clusters (1.00%), 106 ties
+scan chains                                     16 of 407 to 421 flops, 53 spare flops,
+                                                21 lockup latches
+=============================================== ======================================
+
+The three ECO rounds and the class of violation that each fixes after
+routing are given in the physical design notes (Routing): the functional
+mode at the slow corner (repeaters on SRAM nets routed round the column,
+repeaters on slow leaf clock nets, sizing, electrical repair, late clocks,
+setup and hold), the functional mode at the fast corner (detours, clock
+buffers off over-budget rail sections, electrical repair, later clocks for
+synchronizer first stages, hold) and the scan mode at the fast corner (hold
+of the shift paths).
+
+Second placement
+----------------
+
+Run 059 built the release commit in a clone of its own with an empty build
+folder at 4 threads and a global placement density of 0.62
+(``make final NUM_THREADS=4 GPL_DENSITY=0.62``), since at 4 threads and the
+default density the placement was byte for byte the release run's (run 050).
+Its global placement database differs from run 058's. The sign-off's
+timing (``signoff run --only timing`` with its own ``--out``, in run 059's
+clone) passed all eight timing checks: setup +0.450 ns at the slow corner,
+hold +0.027 ns at the fast corner in the scan mode (+0.071 ns in the
+functional and BIST modes), electrical and clocks (82.6 ps) met. Its place
+stage read +0.233 ns, both global routes had no overflow, and its routed
+database before ECO read setup +0.142 ns and hold -0.047 ns at the fast
+corner; in the second round ``mend_hold`` put two delay cells on the shift
+path into ``u_core.rxbuf_data[6]``, which run 056 (the same placement at
+commit d2db6a7) had left at -0.013 ns. Its hold is under the 0.05 ns of the
+release run, and above the 0 that the second placement is asked for.
+
+Views, pinout and CI
+--------------------
+
+``make views`` on run 058's database read back 12 of 12 items, the netlist with SPEF giving the sign-off's setup and hold slack at each corner, and ``make pinout-check`` passed 18 of 18 items on the pinout that ``make pinout`` generated from it. CI (``.ci/run``, empty home folder, 15 threads) passed 9 of 9
+steps in 8:58 on commit d2db6a7, whose ``make test`` equals the release
+commit's, beside two flow runs (run 057).
+
+Open
+----
+
+* The top-layer rule's ``tool:`` row (above).
+* The channel overflow between replay banks 2 and 3 went with a lower Metal3
+  derating in global routing, not by moving the via stacks over the channel
+  as the release aimed; run 051's grid change that freed the channel at the
+  stacks was not routed in detail and doubled the Via4 stacks' current in an
+  estimate.
+* The weaknesses that no check fails on are listed in the README (Open
+  items).
+
 Release 1.0.1
 =============
 

@@ -48,3 +48,8 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 050,2026-12-24,"flow of release 1.1, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final,0.367,0,0.070,0,0,1475651,"at 4 threads and density 0.60 the global placement and place stage were byte for byte run 049's; at 0.62 the placement differs: place +0.233; overflow 0 in both global routes; 0 route violations; routed before ECO setup -0.060, hold -0.173 slow, -0.102 fast; flow final setup +0.367, hold +0.185 slow and +0.070 fast; sign-off timing in its record"
 054,2026-12-24,"d2db6a7's global-route, route and ECO scripts by hand on run 049's clock-tree and routed databases",final and sign-off timing,0.299,0,0.076,0,0,n/a,"part A, ECO rounds with antenna diodes off during electrical repair on run 049's routes: setup +0.396 (was +0.126, recovery), hold +0.068/+0.040, sign-off timing 7 of 8 (clock slew 153.63 ps typ at 3 pins); part B, global-route stage with 0.3 ns more hold at the SRAM clock pins and scan hold at 4 threads: 202/410/6 hold buffers, overflow 0/0, 0 route violations, routed before ECO setup +0.298 and hold +0.007 in every mode and corner; part C, the three rounds of d2db6a7 on part B's routes at 8 threads in 27 min: sign-off timing 8 of 8, setup +0.29857, hold +0.076214, clock slew 83.71 ps, worst fanout 8"
 057,2026-12-24,"d2db6a7, .ci/run from a clean clone, empty HOME, 15 threads",CI,n/a,n/a,n/a,n/a,n/a,n/a,"9 of 9 steps pass in 8:58 (538 s) beside the release run 055 (routing, 8 threads) and run 056 (4 threads), load average up to 22 on 15 cores; sign-off lane 7:01 (ci-signoff), flow lane 8:55 (synth 0:54, gpl-scan 7:19 with timing-driven global placement, early 0:37, floorplan check 0:05)"
+060,2026-12-24,"run 055's routed database before any ECO round, through final.tcl, in a scratch clone of 038c936",sign-off timing,0.298,0,0.007,0,n/a,n/a,"signoff run --only timing with its own --out: slack 60 of 60 (setup +0.2983 ns functional and BIST slow, hold +0.006945 ns, every mode and corner met); electrical fails on receive bank 1's A_BIST_ADDR[0] (0.9207 ns at the slow corner) and three more SRAM BIST pins, clocks on 7 host FIFO clock pins (171.53 ps at the typical corner): the classes that the first ECO round's sramnets and clockslew steps fix; corners, parasitics, sdc, constrained, exceptions pass"
+055,2026-12-24,"d2db6a7 from a clean clone, make signoff NUM_THREADS=8",GDS and whole sign-off,0.299,0,0.076,0,0,926133,"04:08:45 to 06:16:14 (2 h 07 min); stages to the clock tree byte for byte run 049's; global route and route byte for byte run 054 part B; routed before ECO setup +0.298, hold +0.007; three ECO rounds, no RSZ-0064; sign-off FAIL, 28 passed, failed record (the five figures the flow moves), open routing (tool row): slack 60 of 60 (+0.298567/+0.076214), electrical and clocks pass (83.71 ps), power 110.95 mW, IR VSS 0.603% VDD 0.524%, DRC and LVS clean; own checks all pass, electromigration 0.772; figures then recorded with --record --only into runs/signoff.csv (commit 038c936)"
+056,2026-12-24,"d2db6a7, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final and sign-off timing,0.446,0,-0.013,0,0,n/a,"placement differs from run 055's; place +0.233; overflow 0/0; 0 route violations; routed before ECO setup +0.142, hold -0.05 fast; scan round hold repair left u_core.rxbuf_data[6]/SCD at -0.060 with no buffer (RSZ-0064); sign-off timing fails hold -0.013151 ns there (fast, every mode), setup +0.446053, electrical and clocks pass; led to mend_hold (9ebc424)"
+058,2026-12-24,"038c936 (release 1.1) from a clean clone, make signoff NUM_THREADS=8",GDS and whole sign-off (release run),0.299,0,0.076,0,0,926133,"06:12:58 to 08:11:27 (1 h 58 min), GDS 07:28; every stage database, the final DB, DEF and netlist byte for byte run 055's; mend_hold 0 delay cells in each round; SIGNOFF OPEN, 29 passed, open routing (tool row); record 22 of 22; slack 60 of 60 (+0.298567/+0.076214), routed before ECO +0.298/+0.007 (flow), electrical and clocks pass (83.71 ps), power 110.95 mW, IR VSS 0.603% VDD 0.524%, DRC and LVS clean; own checks all pass, electromigration 0.772; views 12 of 12, pinout-check 18 of 18"
+059,2026-12-24,"038c936, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final and sign-off timing,0.450,0,0.027,0,0,n/a,"06:12:58 to 08:04 (1 h 51 min); global placement differs from run 058's (same as run 056's); place +0.233; overflow 0/0; 0 route violations; routed before ECO setup +0.142, hold -0.047 fast; mend_hold: two delay cells at u_core.rxbuf_data[6]/SCD in round 2; sign-off timing (--only timing, own --out) 8 of 8 pass: setup +0.45027, hold +0.026573 (scan fast; +0.070692 functional), clock slew 82.6 ps"

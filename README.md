@@ -10,33 +10,75 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 041: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 058: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
-**Release 1.0.1 is the latest release, and it is not signed off.** Its
-release commit is 870b154. To build it, clone the repository, check out
-870b154 and run `make signoff NUM_THREADS=8` with an empty build folder; its
-release run, run 044, did so on 2026-12-23 in 5 h 17 min, with the verdict
-`SIGNOFF OPEN` (29 passed, open: routing), and every stage database, the
-final DEF and the netlist byte for byte those of run 041, the release run of
-1.0 (`runs/044-release.rst`). The targets table below is run 041's and run
-044's. Run 041 (commit d421fb1) ran `make signoff NUM_THREADS=8` from 00:49 to 06:35 (5 h 46 min): every stage from the RTL to the sealed and filled
-GDS, the whole sign-off and our own checks. The verdict is `SIGNOFF OPEN`:
-29 checks pass, among them DRC (no waiver), LVS, antennas, electrical,
-slack (setup +0.046 ns at the slow corner, hold +0.051 ns), clocks, IR drop,
-power, equivalence, gate-level simulation, crossings, the bench, coverage,
-mutants, the goals and the comparison with the recorded figures. Every one of
-our own checks passes (electromigration 0.871 of its limit). One item stays
-open, in `signoff/pending`: the sign-off's top-layer rule, a `tool:` row, for
-which our own check `routing_layers` stands in. While that row stands, the
-chip is not signed off. The release note
-is `doc/release.rst`, and the hand-off views are built by `make views`.
+**Release 1.1 is the latest release, and it is not signed off.** Its
+release commit is 038c936. Run 058, its release run, cloned the repository
+at 038c936 into a new folder with an empty build folder and ran
+`make signoff NUM_THREADS=8` on 2026-12-24 (from 06:12:58 to 08:11:27, 1 h 58 min). The verdict is
+`SIGNOFF OPEN`: 29 checks pass, among them DRC (no waiver), LVS,
+antennas, electrical, slack (setup +0.299 ns at the slow corner, hold
++0.076 ns), clocks, IR drop, power, equivalence, gate-level simulation,
+crossings, the bench, coverage, mutants, the goals and the comparison with
+the recorded figures. Every one of our own checks passes (electromigration
+0.772 of its limit). One item stays open, in `signoff/pending`: the
+sign-off's top-layer rule, a `tool:` row, for which our own check
+`routing_layers` stands in. While that row stands, the chip is not signed
+off. The release note is `doc/release.rst`, and the hand-off views are
+built by `make views`.
 
-**The main branch holds the flow of release 1.1, which is not yet released.**
-It builds the same RTL in the same floorplan with closure from the main
-flow, spare cells and no global-route overflow; the section Release 1.1 in
-preparation below gives its state.
+Release 1.1 is release 1.0.1's chip (the same RTL, floorplan outline, pads,
+SRAM places and limits) closed by the main flow with margin: its routed
+database meets setup and hold before the three ECO rounds, its global routes
+have no overflow, and it carries 371 spare cells for metal-only ECOs.
 
-## Targets and results of release 1.0.1
+Release 1.0.1 stays buildable: clone the repository, check out 870b154 and
+run `make signoff NUM_THREADS=8` with an empty build folder. Its release run,
+run 044, did so on 2026-12-23 in 5 h 17 min, with the verdict `SIGNOFF OPEN`
+(29 passed, open: routing), byte for byte the chip of run 041, the release
+run of 1.0 (`runs/044-release.rst`); its figures are in the last section of
+this part.
+
+## Targets and results of release 1.1
+
+| target | aim | result | source |
+|---|---|---|---|
+| setup, slow corner, functional and BIST modes | +0.150 ns | +0.299 ns (scan mode +0.912 ns) | sign-off, run 058 |
+| hold, every mode and corner | +0.050 ns | worst +0.076 ns (fast corner, scan and functional); +0.215 ns slow, +0.131 ns typical | sign-off, run 058 |
+| routed database before any ECO round | within 0.150 ns of setup closure, hold met | setup +0.298 ns, hold +0.007 ns in every mode and corner on the flow's extraction; sign-off timing: setup +0.2983 ns, hold +0.0069 ns (slack 60 of 60), with the SRAM BIST net's slew and seven clock pins' slew still open, which the first ECO round fixes | route-timing stage, run 058; sign-off timing on run 055's routed database (run 060) |
+| ECO rounds | at most three, each class explained | three: functional slow (SRAM nets, clock slew, sizing, electrical, skew, setup, hold), functional fast (detours, rails, electrical, synchronizer hold, hold), scan fast (hold); `doc/physical.rst`, Routing | `flow.mk`, run 058 |
+| global-route overflow | 0, fixed at its cause | 0 in both global routes; the channel's overflow went with a lower Metal3 derating (0.3), not by moving the via stacks (see Open items) | run 058 |
+| electromigration, judged with any grid change | under 70% of the DC limit at 1.25 x | 0.772 of that limit (grid unchanged; 0.871 in 1.0.1) | own check, run 058 |
+| spare cells | about 1% of the logic cells, clustered, flops stitched | 371 cells in 53 clusters (1.00% of 37,049), 106 ties; 53 spare flops in the chains; listed by cluster in `doc/physical.rst` | gpl and scan stages, run 058 |
+| second placement | setup and hold at least 0 in the sign-off's timing, placement differs | placement differs from run 058's (4 threads, density 0.62; at 4 threads alone it is byte for byte the 8-thread one); sign-off timing 8 of 8 pass: setup +0.450 ns, hold +0.027 ns (scan mode, fast corner; +0.071 ns functional), electrical and clocks met | run 059 (`signoff run --only timing`) |
+| CI | under 20 minutes | 8:58, 9 of 9 steps, beside two flow runs | run 057, commit d2db6a7 |
+
+| figure | limit | measured | source |
+|---|---|---|---|
+| transmit and receive flit slots | 128 core cycles | 128 and 128 | sign-off bench and goals, run 058 |
+| scrub pass, full load | 6,000 cycles at W = 16 | 5,457 | sign-off bench and goal, run 058 |
+| decoder latency | 30 cycles at W = 32 | 24 | own check `decoder_latency`, run 058 |
+| logic cells (no buffers, ties, pads, SRAMs) | estimate 31,000; ceiling 62,000 | 37,049 at W = 16 | synthesis, run 058 |
+| final cell area (all cells but fill) | | 926,133 um2, 54,997 cells | own check `utilization`, run 058 |
+| utilization over the L | 52% | 52.0% of synthesized cells and SRAMs; 59.3% with the final cells | own check `utilization`, run 058 |
+| die | at most 5,856,400 um2 | 2420 x 2420 um (5,856,400 um2), L of 2,506,202 um2 | goal `die_area_um2`, run 058 |
+| scan chains | 16, by location | 16 chains of 407 to 421 flops with 53 spare flops, 21 lockup latches; shift simulation passes on the final netlist | own check `netlist_scan`, run 058 |
+| memory BIST on the final netlist | passes | 2,571 cycles, alarm low | own check `netlist_bist`, run 058 |
+| detailed route violations | 0 | 0 after the route and after each ECO route | run 058 |
+| RTL line and branch coverage | 90% | 99.2% lines, 97.4% branches | sign-off, run 058 |
+| mutants caught | 85% of all, 70% in control | 26 of 30, 17 of 20 | sign-off, run 058 |
+| equivalence, gate-level simulation, crossings | pass | 6,576 registers proved equal to the synthesized netlist; every bench test passes on the netlist; 0 unlisted crossings | sign-off, run 058 |
+| power at the peak workload | | 110.95 mW over the peak window, typical corner (115.9 mW in 1.0.1) | sign-off, run 058 |
+| static IR drop per core rail | 1.6% | VSS 0.603%, VDD 0.524%, fed from the ten core pads | sign-off, run 058 |
+| LVS, DRC, antennas | clean, no waiver | clean (24 of 24 LVS items; 863 KLayout rules and density) | sign-off, run 058 |
+| clock slew and port skew | 150 ps at the typical corner; 0.5 ns | 83.7 ps; met in every mode and corner | sign-off, run 058 |
+
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
+sign-off figures are in `runs/signoff.csv`, recorded from run 055, the build
+of commit d2db6a7 (`runs/055-recording-run.rst`), whose every stage database
+run 058 rebuilt byte for byte (`runs/058-release.rst`).
+
+## Results of release 1.0.1
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -68,12 +110,9 @@ preparation below gives its state.
 Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
 sign-off figures are in `runs/signoff.csv`.
 
-## Release 1.1 in preparation
+## How the flow of release 1.1 differs from 1.0.1
 
-Release 1.1 is to be the base for later ECOs: the same RTL, floorplan, pads
-and limits, closed by the main flow with margin, with spare cells and no
-global-route overflow. The flow on the main branch has these changes, each
-judged in a run (`doc/physical.rst` gives them in full):
+Each change was judged in a run (`doc/physical.rst` gives them in full):
 
 * Estimates take the sign-off's corner scaling of capacitance, repair may not
   use `sg13g2_buf_1`, setup is repaired on every failing endpoint at
@@ -84,38 +123,24 @@ judged in a run (`doc/physical.rst` gives them in full):
 * No antenna diodes at the SRAMs, and Metal3 derated 0.3 instead of 0.5 in
   global routing, which removed the overflow in the channel between replay
   banks 2 and 3 (run 048).
+* The global-route stage repairs hold with 0.3 ns more at the SRAM clock
+  pins, whose routed clocks arrive later than the estimates say, and repairs
+  the scan mode's hold too (run 054).
 * The routed database is timed in every mode and corner before the ECO
-  rounds (`make route-timing`), and three default ECO rounds replace eleven.
+  rounds (`make route-timing`), and three ECO rounds replace eleven. Their
+  electrical repair runs with the antenna diodes off their nets, which the
+  resizer counted as loads; they put repeaters on slow leaf clock nets
+  (`clockslew`), give a synchronizer's first stage a later clock where hold
+  into its second stage is short (`synchold`), and end each hold step with a
+  delay cell at any pin that hold repair leaves under the margin (runs 054
+  and 056).
 * 53 clusters of spare cells, 371 cells, after global placement, with the
   spare flops in the chains.
 
-| release 1.1 target | aim | state | source |
-|---|---|---|---|
-| setup, slow corner, functional and BIST | +0.150 ns | +0.244 ns on the flow's extraction | final stage, run 049 |
-| hold, every mode and corner | +0.050 ns | +0.071 ns at the slow corner, +0.030 ns at the fast corner (host capture domain): missed | final stage, run 049 |
-| routed database before any ECO round | within 0.150 ns of setup, hold met | setup +0.392 ns; hold -0.243 ns at the slow corner (SRAM data inputs): hold missed | route timing, run 049 (run 045: -1.015 and -0.281 ns) |
-| ECO rounds | at most three | three: slow-corner repair, fast-corner rails and repair, scan hold | `flow.mk`, run 049 |
-| global-route overflow before detailed routing | 0 | 0 in both global routes | run 049 (runs 030 to 045: 88) |
-| spare cells | about 1% of the logic cells | 371 in 53 clusters (1.00%), 53 spare flops in the chains | gpl and scan stages, run 049 |
-| second placement | setup and hold at least 0 in the sign-off's timing | placement differs (4 threads and density 0.62; at 4 threads alone it was byte for byte run 049's); sign-off timing passes: setup +0.352 ns, hold +0.070 ns, electrical and clocks met | run 050 (`signoff run --only timing`) |
-| CI | under 20 minutes | 6:11, 9 of 9 steps, beside two flow runs | run 052, commit 81d7b35 |
-
-The figures are the flow's own, on its extraction scaled as the sign-off
-scales it, unless the source names the sign-off. Run 049's sign-off failed
-its electrical check (receive bank 1's `A_BIST_ADDR[0]` at 1.535 ns of slew,
-a net routed round the SRAM column) and its clock check (152.9 ps at three
-host capture FIFO registers at the typical corner); the first ECO round now
-puts repeaters on such SRAM nets (`sramnets`). Run by hand on run 049's
-routes, those rounds cleared the SRAM slew misses but left setup at
-+0.13 ns, fast hold at +0.04 ns and one gate driving ten loads, with no
-sign-off run on them. The whole sign-off of the last flow, the recorded figures, the release run
-from a clean clone of one commit, the views and the release note are not
-done yet (`runs/049-first-whole-flow.rst`).
-
 ## Pictures
 
-The picture is the routed GDS of run 041, drawn by `flow/scripts/layout_picture.py`
-(the drawing is byte for byte that of runs 039 and 040). No signal crosses an SRAM. Its
+The picture is the routed GDS of run 058, release 1.1's release run, drawn
+by `flow/scripts/layout_picture.py`. No signal crosses an SRAM. Its
 first global route, shared with run 030, is in `doc/orizaba_congestion.png`
 (`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
 each core rail over the peak workload window, fed from the ten core pads, is in
@@ -178,12 +203,12 @@ sign-off. `make model` also needs `rumur` (Debian package).
 `make test` is the test command that CI runs. `NUM_THREADS` (default 4, at
 least 4) is the thread budget of the whole set, which its lanes share; CI
 gives it 15. Elsewhere `NUM_THREADS` pins the thread count of each tool.
-CI (`.ci/run` with an empty HOME, 15 threads) took 6:11 on a clean clone of
-commit 81d7b35 with all nine steps passing, beside two flow runs at 8 and 4
-threads (run 052). The sign-off lane (lock, design, bench, coverage and
-mutants at 4 threads) set that time, and the flow lane, whose global
-placement is now timing-driven, took 5:55. On 870b154, alone on the machine,
-CI took 9:11 (run 043).
+CI (`.ci/run` with an empty HOME, 15 threads) took 8:58 on a clean clone of
+commit d2db6a7 with all nine steps passing, beside two flow runs at 8 and 4
+threads (run 057, load average up to 22 on 15 cores). The flow lane, whose
+global placement is timing-driven, set that time (gpl-scan 7:19), and the
+sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
+052), and on 870b154, alone on the machine, 9:11 (run 043).
 
 ## Open items
 
@@ -196,25 +221,25 @@ without a colon. It now holds one row:
   TopMetal2. The rule therefore finds 47 nets above Metal5 on any layout of
   this chip, and cannot serve a chip whose ports are bond pads. The row stays
   as a `tool:` row in `signoff/pending` (tried again with signoff 1.6d on runs
-  028 to 044), and our own check `routing_layers`, which reads the routed DEF
+  028 to 044, 055 and 058), and our own check `routing_layers`, which reads the routed DEF
   and counts every signal wire and via, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
 
-* Release 1.1 is not done. In run 049 the routed database misses hold by
-  0.243 ns at the slow corner before the ECO rounds (the target asks for hold
-  met there), and the fast corner's hold ends at +0.030 ns, under the 0.05 ns
-  that release 1.1 aims at. Run 049 was started again three times in its
-  folder after faults of the new flow, so the release run from one commit is
-  still to be made.
-* The channel between replay banks 2 and 3 no longer overflows because global
-  routing derates Metal3 less (0.3 instead of 0.5), not because the via stacks
-  over it moved. Run 051 freed the channel at the stacks, but that grid was
-  not routed in detail and doubled the current in the Via4 stacks at its
-  bars' ends in an estimate, so it is not in the flow.
-* Buffers kept from timing-driven global placement drove nine to fifteen
-  loads (eight allowed) on run 049's routed database; the ECO rounds' electrical
-  repair is what removes them.
+* The overflow of the channel between replay banks 2 and 3 went with a
+  lower Metal3 derating in global routing (0.3 instead of 0.5), not by
+  moving the via stacks over it, as release 1.1 asked. Run 051 freed the
+  channel at the stacks, but that grid was not routed in detail and doubled
+  the current in the Via4 stacks at its bars' ends in an estimate, so it is
+  not in the flow. The overflow over the east corners of replay banks 2 and
+  3 went with the same change; no route guide or placement keep-out was
+  added for those nets.
+* The routed database's hold before the ECO rounds is met with 0.007 ns to
+  spare on the flow's extraction, under the 0.05 ns that the ECO rounds
+  repair to, so the rounds still add hold buffers (35 at the fast corner).
+* The clock slew bound of the `clockslew` step (0.18 ns at the slow corner)
+  stands for 150 ps at the typical corner through one ratio measured on one
+  pin of run 049 (1.33); the flow does not load the typical corner.
 * The floorplan check's `spare_cells` item and the netlist scan check hold
   the base: an ECO that takes spare cells into use fails them and needs its
   own configuration.
