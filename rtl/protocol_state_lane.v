@@ -47,9 +47,9 @@ module protocol_state_lane (
     assign up                = voted[73];
 
     // NEXT STATE
-    // A receive load of next_send wins over the serializer's, because a
-    // go-back decided from a received flit must survive the slot decision
-    // applied in the same cycle.
+    // The receive side holds its verdicts in the cycle in which a slot
+    // decision is applied, so its load of next_send and the decision's never
+    // come in the same cycle; the receive load is put first all the same.
     reg [11:0] build_next;
     reg [11:0] send_next;
     reg [11:0] new_next;

@@ -251,9 +251,14 @@ module replay_controller #(
     wire [6:0] occupancy   = rxbuf_committed - rxbuf_freed;
     wire       buffer_full = occupancy[6];
 
+    // The register is loaded in the cycle of a restart from the restarted
+    // expected, which is zero, so that no build or slot decision after the
+    // restart takes the credit of the old numbering.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             header_credit <= 12'd64;
+        end else if (restart_now) begin
+            header_credit <= 12'd64 - {5'd0, occupancy};
         end else begin
             header_credit <= expected + 12'd64 - {5'd0, occupancy};
         end
@@ -325,9 +330,11 @@ module replay_controller #(
     end
 
     // The flit at next_send and the flit at acked, which a time-out sends
-    // instead, are judged side by side to keep the decision shallow.
+    // instead, are judged side by side to keep the decision shallow. A
+    // time-out fires only when acked has not moved since the previous
+    // decision was applied.
     wire        all_acked       = (acked == next_new);
-    wire        timeout_fire    = up & ~all_acked & timeout_reached;
+    wire        timeout_fire    = up & ~all_acked & timeout_reached & ~acked_moved;
     wire [11:0] new_distance    = next_new - next_send;
     wire [11:0] credit_distance = credit_limit - next_send;
     wire [11:0] acked_credit    = credit_limit - acked;
@@ -481,8 +488,9 @@ module replay_controller #(
     // RECEIVE PROTOCOL
     // A verdict is registered, compared with the voted state in the next
     // cycle and applied in the one after. The apply step skips the cycle of
-    // the slot decision and the one after the decision is applied, so that
-    // neither acts on a comparison that the other has made stale.
+    // the slot decision, the cycle in which the decision is applied and the
+    // one after, so that neither acts on a comparison that the other has made
+    // stale and the two never load the voted state in the same cycle.
     wire [3:0]  header_type    = header[3:0];
     wire        header_nak     = header[4];
     wire        header_request = header[5];
@@ -497,7 +505,7 @@ module replay_controller #(
     reg        verdict_corrected;
     reg        compare_valid;
 
-    wire hold = (slot_cycle == DECIDE_CYCLE) | (slot_cycle == SETTLE_CYCLE);
+    wire hold = (slot_cycle == DECIDE_CYCLE) | (slot_cycle == APPLY_CYCLE) | (slot_cycle == SETTLE_CYCLE);
     wire act  = compare_valid & ~hold;
 
     wire last_good = decoder_out_good & header_ok;
@@ -646,9 +654,11 @@ module replay_controller #(
             end
 
             // Replay time-out
+            // Verdicts are held in the apply cycle, so acked_moved records
+            // every move of acked since the previous decision was applied.
             if (apply) begin
                 acked_moved <= 1'b0;
-                if (decided_timeout | decided_all_acked | decided_request | acked_moved | acked_load | peer_restart) begin
+                if (decided_timeout | decided_all_acked | decided_request | acked_moved) begin
                     timeout_count <= 8'd0;
                 end else if (timeout_count != 8'hFF) begin
                     timeout_count <= timeout_count + 1'b1;
@@ -771,6 +781,8 @@ module replay_controller #(
         .clk                 (clk),
         .rst_n               (rst_n),
         .scrub_enable        (scrub_enable),
+        .probe_request       (apply & decided_timeout),
+        .probe_slot          (decided_sequence[6:0]),
         .build_active        (build_active),
         .build_slot          (build_slot),
         .transmit_grant      (write_grant),

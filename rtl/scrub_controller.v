@@ -5,6 +5,8 @@ module scrub_controller #(
     input  wire             clk,
     input  wire             rst_n,
     input  wire             scrub_enable,
+    input  wire             probe_request,
+    input  wire [6:0]       probe_slot,
     input  wire             build_active,
     input  wire [6:0]       build_slot,
     input  wire             transmit_grant,
@@ -114,24 +116,39 @@ module scrub_controller #(
     reg  walk_hit;
     reg  read_hit;
 
+    // TIME-OUT PROBE
+    // With scrubbing disabled the walk stands still, but each replay time-out
+    // has the slot at acked read once: the walk jumps to that slot, and back
+    // to where it stood once the slot is read or found ineligible. An
+    // uncorrectable unacknowledged entry is so marked lost whatever the
+    // scrub enable holds.
+    reg        probe_pending;
+    reg  [6:0] probe_target;
+    reg        probe_active;
+    reg  [6:0] park_slot;
+    wire       uncaptured;
+    wire       first_read_grant;
+
     wire walk_open     = ~walk_slot[7];
     wire walk_written  = (walk_slot < written_slots);
     wire walk_building = build_active & (build_slot == walk_slot[6:0]);
     wire walk_eligible = walk_open & walk_written & ~walk_building & ~walk_marked;
-    wire walk_skip     = scrub_enable & walk_open & walk_checked & ~walk_ok;
+    wire walk_skip     = scrub_enable & ~probe_active & walk_open & walk_checked & ~walk_ok;
     wire walk_picked   = walk_checked & walk_ok;
     wire walk_slot_hit = transmit_grant & (transmit_slot == walk_slot[6:0]);
+    wire probe_jump    = ~scrub_enable & probe_pending & ~probe_active & walk_open & ~uncaptured;
+    wire probe_end     = probe_active & (first_read_grant | (walk_checked & ~walk_ok));
 
     assign walk_index = walk_slot[6:0];
 
     wire feed_room     = (feed_count == 5'd0) | (scrub_feeding & (feed_count <= READ_AHEAD_WORDS));
-    wire first_read_ok = scrub_enable & walk_checked & walk_ok & ~queue_full;
+    wire first_read_ok = (scrub_enable | probe_active) & walk_checked & walk_ok & ~queue_full;
 
     // Read requests
     assign scrub_request = ~read_busy & feed_room & (row1_needed | first_read_ok);
     assign scrub_address = row1_needed ? {row1_slot, 1'b1} : {walk_slot[6:0], 1'b0};
 
-    wire first_read_grant = scrub_grant & ~row1_needed;
+    assign first_read_grant = scrub_grant & ~row1_needed;
     wire first_read_done  = read_stage[0] & ~read_row;
     wire pass_end         = ~walk_open & queue_empty & ~row1_needed & ~first_read_done;
 
@@ -150,7 +167,7 @@ module scrub_controller #(
     wire first_word  = scrub_out & out_first;
     wire last_word   = scrub_out & out_last;
     wire capture_ok  = ~rewrite_pending & ~head_stale;
-    wire uncaptured  = first_word & ~capture_ok & ~head_stale;
+    assign uncaptured = first_word & ~capture_ok & ~head_stale;
 
     // QUEUE UPDATE
     reg [3:0]  next_valid;
@@ -213,7 +230,7 @@ module scrub_controller #(
     // WALK AND READS
     // An uncaptured flit restarts the walk at its slot, and the flits read
     // after it are scrubbed again too.
-    wire walk_moves = uncaptured | first_read_grant | walk_skip | pass_end;
+    wire walk_moves = uncaptured | first_read_grant | walk_skip | pass_end | probe_jump | probe_end;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -231,6 +248,10 @@ module scrub_controller #(
         end else begin
             if (uncaptured) begin
                 walk_slot <= {1'b0, head_slot};
+            end else if (probe_jump) begin
+                walk_slot <= {1'b0, probe_target};
+            end else if (probe_end) begin
+                walk_slot <= {1'b0, park_slot};
             end else if (first_read_grant | walk_skip) begin
                 walk_slot <= walk_slot + 1'b1;
             end else if (pass_end) begin
@@ -260,6 +281,33 @@ module scrub_controller #(
             // The busy flag repeats the OR of the stages, so the last stage
             // flop drives only the 256-bit load of the feed buffer.
             read_busy  <= scrub_grant | read_stage[0] | read_stage[1];
+        end
+    end
+
+    // Probe requests are taken only while scrubbing is disabled, and a later
+    // request replaces a waiting one. An uncaptured flit ends a probe where
+    // the walk restarts.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_pending <= 1'b0;
+            probe_target  <= 7'd0;
+            probe_active  <= 1'b0;
+            park_slot     <= 7'd0;
+        end else begin
+            if (scrub_enable) begin
+                probe_pending <= 1'b0;
+            end else if (probe_request) begin
+                probe_pending <= 1'b1;
+                probe_target  <= probe_slot;
+            end else if (probe_jump) begin
+                probe_pending <= 1'b0;
+            end
+            if (uncaptured | probe_end) begin
+                probe_active <= 1'b0;
+            end else if (probe_jump) begin
+                probe_active <= 1'b1;
+                park_slot    <= walk_slot[6:0];
+            end
         end
     end
 
