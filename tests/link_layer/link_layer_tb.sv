@@ -139,22 +139,46 @@ module link_layer_tb;
         end
     endfunction
 
-    function automatic bit codeword_ok(input [511:0] f);
-        reg [23:0] c;
+    // Remainder of the first `bits` bits of a flit, bit 0 first, by the
+    // code's generator.
+    function automatic [39:0] remainder_of(input [511:0] f, input integer bits);
         reg [39:0] r;
         reg fb;
+        integer b;
+        begin
+            r = 0;
+            for (b = 0; b < bits; b = b + 1) begin
+                fb = f[b] ^ r[39];
+                r = {r[38:0], 1'b0};
+                if (fb) r = r ^ 40'h82_EBE9_1E9B;
+            end
+            remainder_of = r;
+        end
+    endfunction
+
+    function automatic bit codeword_ok(input [511:0] f);
+        reg [23:0] c;
         integer b;
         begin
             c = crc_of(f);
             codeword_ok = 1;
             for (b = 0; b < 24; b = b + 1) if (f[448 + b] != c[23 - b]) codeword_ok = 0;
-            r = 0;
-            for (b = 0; b < 512; b = b + 1) begin
-                fb = f[b] ^ r[39];
-                r = {r[38:0], 1'b0};
-                if (fb) r = r ^ 40'h82_EBE9_1E9B;
-            end
-            if (r != 0) codeword_ok = 0;
+            if (remainder_of(f, 512) != 0) codeword_ok = 0;
+        end
+    endfunction
+
+    // A flit whose header the loopback has changed is encoded again: the CRC
+    // over bits 0 to 447, then the check bits of the whole codeword.
+    function automatic [511:0] encode_flit(input [511:0] f);
+        reg [23:0] c;
+        reg [39:0] r;
+        integer b;
+        begin
+            c = crc_of(f);
+            for (b = 0; b < 24; b = b + 1) f[448 + b] = c[23 - b];
+            r = remainder_of(f, 472);
+            for (b = 0; b < 40; b = b + 1) f[472 + b] = r[39 - b];
+            encode_flit = f;
         end
     endfunction
 
@@ -220,6 +244,54 @@ module link_layer_tb;
     integer         corrupted_cycle = 0;
     integer         resent_cycle = 0;
 
+    // PEER CONTROLS
+    // The loopback stands in for the peer. As a flit arrives it can have its
+    // ack field held at held_ack, or restart_req set if it is a handshake
+    // (the codeword is then encoded again). Every flit can be delayed by
+    // link_delay core cycles, and flits that left before drop_sent_before
+    // are dropped once a restart has come.
+    reg             ack_hold = 0;
+    reg  [11:0]     held_ack = 0;
+    reg             restart_inject = 0;
+    integer         link_delay = 0;
+    integer         drop_sent_before = -1;
+    integer         restart_cycle = -1;
+    integer         peer_changes = 0;
+    reg  [511:0]    delay_flits [$];
+    integer         delay_sent [$];
+    integer         delay_due [$];
+
+    task automatic link_arrive(input [511:0] f, input integer sent);
+        reg changed;
+        begin
+            changed = 0;
+            if (restart_cycle >= 0 && sent < drop_sent_before) begin
+                if (verbose) $display("  @%0d link: flit seq %0d sent at %0d dropped behind the restart", cycle, f[19:8], sent);
+            end else begin
+                if (ack_hold && codeword_ok(f) && f[31:20] != held_ack) begin
+                    f[31:20] = held_ack;
+                    changed = 1;
+                end
+                if (restart_inject && codeword_ok(f) && f[3:0] == 4'd2) begin
+                    f[5] = 1'b1;
+                    restart_inject = 0;
+                    changed = 1;
+                    $display("  @%0d link: restart_req set in a handshake with seq %0d", cycle, f[19:8]);
+                end
+                if (changed) begin
+                    f = encode_flit(f);
+                    peer_changes = peer_changes + 1;
+                end
+                if (!link_drop && link_rx_ready) begin
+                    if (rx_committed > FLIT_WORDS / 2) fail("link word FIFO overflow");
+                    for (integer w = 0; w < FLIT_WORDS; w = w + 1) rx_mem[(rx_write + w) % 1024] <= f[WIDTH*w +: WIDTH];
+                    rx_write = (rx_write + FLIT_WORDS) % 1024;
+                    rx_added = FLIT_WORDS;
+                end
+            end
+        end
+    endtask
+
     task automatic link_deliver(input [511:0] f);
         integer w, k, pos;
         reg [3:0] t;
@@ -244,11 +316,12 @@ module link_layer_tb;
                 $display("  @%0d link: %0d bit errors in data flit seq %0d", cycle, flip_next, f[19:8]);
                 flip_next = 0;
             end
-            if (!link_drop && link_rx_ready) begin
-                if (rx_committed > FLIT_WORDS / 2) fail("link word FIFO overflow");
-                for (w = 0; w < FLIT_WORDS; w = w + 1) rx_mem[(rx_write + w) % 1024] <= f[WIDTH*w +: WIDTH];
-                rx_write = (rx_write + FLIT_WORDS) % 1024;
-                rx_added = FLIT_WORDS;
+            if (link_delay == 0) begin
+                link_arrive(f, cycle);
+            end else begin
+                delay_flits.push_back(f);
+                delay_sent.push_back(cycle);
+                delay_due.push_back(cycle + link_delay);
             end
         end
     endtask
@@ -263,6 +336,10 @@ module link_layer_tb;
         end else if (rx_word_pop) begin
             if (rx_committed == 0) fail("pop of an empty word FIFO");
             rx_read <= rx_read + 1;
+        end
+        if (delay_due.size() > 0 && delay_due[0] <= cycle) begin
+            link_arrive(delay_flits.pop_front(), delay_sent.pop_front());
+            void'(delay_due.pop_front());
         end
         if (link_tx_clock) begin
             if (link_tx_frame) begin
@@ -293,6 +370,9 @@ module link_layer_tb;
     integer delivered = 0;
     integer lost_notices = 0;
     integer drain_timer = 0;
+    integer drain_period = 100;
+    reg     payload_jumps_ok = 0;   // payloads discarded by a restart leave a gap
+    integer payload_jumps = 0;
 
     always @(posedge clk or negedge rst_n) begin
         reg [511:0] f;
@@ -304,13 +384,16 @@ module link_layer_tb;
         end else if (rxbuf_committed != rxbuf_freed) begin
             if (((rxbuf_committed - rxbuf_freed) & 7'h7F) > 64) fail("receive buffer over 64 entries");
             drain_timer = drain_timer + 1;
-            if (drain_timer >= 100) begin
+            if (drain_timer >= drain_period) begin
                 drain_timer = 0;
                 e = rxbuf_freed[5:0];
                 f = {rxbuf_mem[4*e+3], rxbuf_mem[4*e+2], rxbuf_mem[4*e+1], rxbuf_mem[4*e]};
                 if (f[3:0] == 1) begin
                     n = f[95:64];
-                    if (n != next_payload) fail($sformatf("host got payload %0d, expected %0d", n, next_payload));
+                    if (n != next_payload) begin
+                        if (payload_jumps_ok && n > next_payload) payload_jumps = payload_jumps + 1;
+                        else fail($sformatf("host got payload %0d, expected %0d", n, next_payload));
+                    end
                     if (f[447:64] != make_payload(n)) fail($sformatf("payload %0d corrupted", n));
                     next_payload = n + 1;
                     delivered = delivered + 1;
@@ -380,6 +463,84 @@ module link_layer_tb;
         // Control flit check bits must be ready when row 1 is loaded.
         if (dut.u_tx.slot_cycle == 7'd63 && dut.u_tx.current_kind == 2'd2 && (dut.u_tx.control_active || dut.u_tx.control_pending))
             fail("control flit check bits late");
+    end
+
+    // REPLAY TIME-OUT RULE
+    // The specification's rule, checked at every slot decision: the time-out
+    // counts decisions at which flits are unacknowledged and acked has not
+    // moved since the previous decision; the count restarts when acked moves,
+    // when every flit is acknowledged or when the time-out fires; next_send
+    // goes back at the first decision after REPLAY_TIMEOUT counted ones.
+    // REPLAY_TIMEOUT of 0 is taken as 1. A restart counts as a move.
+    integer     rule_count = 0;
+    reg         rule_valid = 0;
+    reg  [11:0] rule_acked;
+    reg         rule_restarted = 0;
+    integer     moved_at_limit = 0;    // decisions with the count at its limit and acked moved
+    integer     timeouts_fired = 0;
+
+    always @(posedge clk) begin
+        integer limit;
+        reg moved, unacked, fire;
+        if (!rst_n) begin
+            rule_valid = 0;
+            rule_count = 0;
+        end else begin
+            if (dut.u_control.restart_now) rule_restarted = 1;
+            if (dut.slot_cycle == 7'd121) begin
+                limit = (replay_timeout == 8'd0) ? 1 : replay_timeout;
+                moved = rule_restarted || (rule_valid && dut.u_control.acked != rule_acked);
+                unacked = (dut.u_control.acked != dut.u_control.next_new);
+                fire = rule_valid && link_up && unacked && !moved && rule_count >= limit;
+                if (link_up && unacked && moved && rule_count >= limit) moved_at_limit = moved_at_limit + 1;
+                if (fire) timeouts_fired = timeouts_fired + 1;
+                if (rule_valid && dut.u_control.timeout_fire !== fire)
+                    fail($sformatf("replay time-out %0s at a decision with the count at %0d of %0d, acked %0d (%0s), next_new %0d",
+                        fire ? "missing" : "fired", rule_count, limit, dut.u_control.acked, moved ? "moved" : "not moved",
+                        dut.u_control.next_new));
+                if (!link_up || fire || !unacked || moved) rule_count = 0;
+                else if (rule_count < 255) rule_count = rule_count + 1;
+                rule_acked = dut.u_control.acked;
+                rule_valid = 1;
+                rule_restarted = 0;
+            end
+        end
+    end
+
+    // ACKNOWLEDGED FLITS ARE NOT SENT AGAIN
+    // A data slot decided after acked has passed its sequence is a replay of
+    // an acknowledged flit. The decision is applied in slot cycle 122, and
+    // acked can have moved since the decision only in that cycle.
+    integer ack_in_apply = 0;
+    always @(posedge clk) begin
+        if (rst_n && link_up && dut.slot_cycle == 7'd122) begin
+            if (dut.u_control.decided == 2'd1 &&
+                ((dut.u_control.decided_sequence - dut.u_control.acked) & 12'h800) != 0)
+                fail($sformatf("data flit %0d decided with acked at %0d", dut.u_control.decided_sequence, dut.u_control.acked));
+            if (dut.u_control.compare_valid && dut.u_control.verdict_good && dut.u_control.ack_moves &&
+                dut.u_control.decided_timeout && dut.u_control.header_ack_field != ((dut.u_control.acked + 1) & 12'hFFF))
+                ack_in_apply = ack_in_apply + 1;
+        end
+    end
+
+    // ADVERTISED CREDIT
+    // The credit that a build or a slot decision takes is never beyond the
+    // room in the receive buffer, expected - occupancy + 64, in the numbering
+    // of the moment. It may lag behind the room by a cycle.
+    integer restart_builds = 0;      // builds started in the cycle after a restart
+    integer restart_decisions = 0;   // handshakes decided in the cycle after a restart
+    reg     restart_before = 0;
+    always @(posedge clk) begin
+        reg [11:0] room;
+        if (rst_n) begin
+            room = (dut.u_control.expected + 12'd64 - {5'd0, (rxbuf_committed - rxbuf_freed) & 7'h7F}) & 12'hFFF;
+            if (((room - dut.u_control.header_credit) & 12'h800) != 0)
+                fail($sformatf("advertised credit %0d is beyond the room %0d (expected %0d)", dut.u_control.header_credit, room,
+                    dut.u_control.expected));
+            if (restart_before && dut.u_tx.build_start) restart_builds = restart_builds + 1;
+            if (restart_before && dut.slot_cycle == 7'd121 && dut.u_control.handshake_due) restart_decisions = restart_decisions + 1;
+            restart_before = dut.u_control.restart_now;
+        end
     end
 
     reg trace = 0;
@@ -571,14 +732,219 @@ module link_layer_tb;
         end
     endtask
 
+    // Arms the transmitter's upset for the next data flit built and waits
+    // for that build; the flit's sequence is then not held to be a codeword.
+    task automatic inject_next(input [8:0] first, input [3:0] count, output integer target);
+        begin
+            inject_first = first;
+            inject_count = count;
+            inject_arm = 1;
+            @(negedge clk);
+            inject_arm = 0;
+            while (!dut.u_tx.inject_active) @(negedge clk);
+            target = dut.u_tx.build_slot;
+            upset_sequence = dut.u_tx.build_header_sequence;
+        end
+    endtask
+
+    // PEER CASES
+    // Slot cycle at which received verdicts are registered with no link
+    // delay: the most frequent of eight, since a scrub flit in the decoder
+    // can hold one back.
+    task automatic verdict_phase(output integer phase);
+        integer k, best;
+        integer seen [0:127];
+        begin
+            for (k = 0; k < 128; k = k + 1) seen[k] = 0;
+            for (k = 0; k < 8; k = k + 1) begin
+                @(negedge clk);
+                while (!dut.u_control.verdict_valid) @(negedge clk);
+                seen[dut.slot_cycle] = seen[dut.slot_cycle] + 1;
+            end
+            best = 0;
+            for (k = 1; k < 128; k = k + 1) if (seen[k] > seen[best]) best = k;
+            phase = best;
+        end
+    endtask
+
+    // The link delay moves by at most 8 cycles a slot, so that flits never
+    // arrive closer together than the receive FIFO allows.
+    task automatic set_delay(input integer target);
+        begin
+            while (link_delay != target) begin
+                if (target > link_delay) link_delay = (target - link_delay > 8) ? link_delay + 8 : target;
+                else link_delay = (link_delay - target > 8) ? link_delay - 8 : target;
+                wait_cycles(128);
+            end
+        end
+    endtask
+
+    // Link delay at which the verdicts are registered at slot cycle `at`.
+    function automatic integer delay_for(input integer phase0, input integer at);
+        delay_for = (at - phase0 + 256) % 128;
+    endfunction
+
+    // TIME-OUT GO-BACK AND ACKS
+    // The peer holds its ack field for a while and then lets the true ack
+    // through. With REPLAY_TIMEOUT 2, a handshake in every second slot (a
+    // replayed data flit carries the ack of its build) and every verdict
+    // registered at slot cycle 120 or 121, the released ack is pending in
+    // the apply cycle of a time-out go-back made from the old acked. With
+    // REPLAY_TIMEOUT 14 the ack is released as the count reaches its limit,
+    // so that acked moves in the slot before the decision at which the
+    // time-out would fire, when that slot brings a handshake: its verdict is
+    // registered at slot cycle 100, late enough that the flit arrives after
+    // the release at either width. The
+    // scrub walk stands still, so that scrub flits seldom hold a received
+    // flit back from the decoder and the verdicts keep their slot cycle.
+    task automatic case_timeout;
+        integer phase0, ep, waited, moved_before;
+        reg [31:0] seed;
+        begin
+            seed = 32'h2468_ACE1;
+            @(negedge clk);
+            scrub_enable = 0;
+            wait_slots(2);
+            verdict_phase(phase0);
+            $display("  verdicts registered at slot cycle %0d with no link delay", phase0);
+            replay_timeout = 2;
+            handshake_period = 1;
+            for (ep = 0; ep < 60 && ack_in_apply < 3; ep = ep + 1) begin
+                set_delay(delay_for(phase0, 120 + ep % 2));
+                @(negedge clk);
+                held_ack = dut.u_control.acked;
+                ack_hold = 1;
+                seed = seed * 1103515245 + 12345;
+                wait_cycles(3 * 128 + (seed >> 8) % (4 * 128));
+                @(negedge clk);
+                ack_hold = 0;
+                wait_cycles(2 * 128);
+            end
+            $display("CASE timeout_go_back: %0d episodes, %0d acks pending in the apply cycle of a time-out go-back, %0d time-outs",
+                ep, ack_in_apply, timeouts_fired);
+            if (ack_in_apply == 0) fail("time-out go-back: no ack reached the apply cycle of a time-out go-back");
+
+            replay_timeout = 14;
+            set_delay(delay_for(phase0, 100));
+            moved_before = moved_at_limit;
+            for (ep = 0; ep < 24 && moved_at_limit < moved_before + 3; ep = ep + 1) begin
+                @(negedge clk);
+                held_ack = dut.u_control.acked;
+                ack_hold = 1;
+                waited = 0;
+                while (!dut.u_control.timeout_reached && waited < 40 * 128) begin
+                    @(negedge clk);
+                    waited = waited + 1;
+                end
+                ack_hold = 0;
+                wait_cycles(3 * 128);
+            end
+            $display("CASE timeout_moved: %0d episodes, %0d decisions with the count at its limit after acked moved, %0d time-outs",
+                ep, moved_at_limit - moved_before, timeouts_fired);
+            if (moved_at_limit == moved_before) fail("time-out after a move: acked never moved with the count at its limit");
+            replay_timeout = 32;
+            handshake_period = 16;
+            scrub_enable = 1;
+        end
+    endtask
+
+    // CREDIT AFTER A PEER RESTART
+    // The host is drained slowly, so the receive buffer is part full and the
+    // credits bind; builds then wait for places, and one starts in the cycle
+    // after a restart. The peer sets restart_req in one handshake, aimed on
+    // even trials so that the restart comes in the cycle before a slot
+    // decision. Flits that left up to three slots after the restart carry
+    // the old numbering and are dropped, as a restarted peer would not send
+    // them. The scrub walk stands still, so that the verdicts keep their
+    // slot cycle.
+    task automatic case_restart;
+        integer phase0, trial, waited;
+        begin
+            @(negedge clk);
+            scrub_enable = 0;
+            wait_slots(2);
+            verdict_phase(phase0);
+            payload_jumps_ok = 1;
+            drain_period = 300;
+            wait_slots(60);
+            for (trial = 0; trial < 16 && (restart_builds == 0 || restart_decisions == 0); trial = trial + 1) begin
+                set_delay((trial % 2 == 0) ? delay_for(phase0, 119) : (trial * 37) % 128);
+                @(negedge clk);
+                restart_inject = 1;
+                waited = 0;
+                while (!dut.u_control.restart_now && waited < 40 * 128) begin
+                    @(negedge clk);
+                    waited = waited + 1;
+                end
+                if (!dut.u_control.restart_now) begin
+                    fail("restart: restart_req did not restart the state for the peer");
+                    break;
+                end
+                restart_cycle = cycle;
+                drop_sent_before = cycle + 3 * 128;
+                $display("  restart trial %0d: restart at slot cycle %0d with %0d receive entries occupied, expected %0d, credit register %0d",
+                    trial, dut.slot_cycle, (rxbuf_committed - rxbuf_freed) & 7'h7F, dut.u_control.expected, dut.u_control.header_credit);
+                wait_slots(30);
+                if (!link_up) fail("restart: link down after a peer restart");
+            end
+            $display("CASE restart_credit: %0d trials, builds in the cycle after a restart %0d, decisions in the cycle after a restart %0d, %0d payload gaps",
+                trial, restart_builds, restart_decisions, payload_jumps);
+            if (restart_builds == 0) fail("restart: no build started in the cycle after a restart");
+            if (restart_decisions == 0) fail("restart: no handshake decided in the cycle after a restart");
+            drain_period = 100;
+            scrub_enable = 1;
+        end
+    endtask
+
+    // UNCORRECTABLE ENTRY WITH SCRUBBING DISABLED
+    // Six bits of the next data flit are inverted as it is stored, with the
+    // scrub enable clear. Each replay of it fails, and the replay time-outs
+    // must still get the slot marked lost, so that a lost flit goes out and
+    // payloads resume within three time-outs. The walk itself stands still.
+    task automatic case_scrub_off;
+        integer passes_before, alarms_before, notices_before, delivered_before, rewrites_before, waited, bound, target;
+        begin
+            bound = 3 * (replay_timeout + 1) + 8;
+            @(negedge clk);
+            scrub_enable = 0;
+            wait_slots(2);
+            passes_before = passes;
+            alarms_before = count_alarm_uncorrectable;
+            notices_before = lost_notices;
+            rewrites_before = count_rewrite;
+            inject_next(9'd200, 4'd6, target);
+            waited = 0;
+            while (lost_notices == notices_before && waited < bound * 128) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            $display("CASE scrub_off: flit %0d in slot %0d stored with six upsets, lost notice after %0d slots (bound %0d), log %0d entries, head %0d",
+                upset_sequence, target, waited / 128, bound, log_count, log_slot);
+            if (lost_notices == notices_before) fail($sformatf("scrub off: no lost flit for the broken entry within %0d slots", bound));
+            delivered_before = delivered;
+            wait_slots(30);
+            if (delivered < delivered_before + 10) fail("scrub off: payloads did not resume after the lost flit");
+            if (passes != passes_before) fail("scrub off: a scrub pass completed while scrubbing was disabled");
+            if (count_alarm_uncorrectable != alarms_before + 1) fail("scrub off: uncorrectable alarm not raised once");
+            if (log_count != 1 || log_slot != target) fail($sformatf("scrub off: log holds %0d entries, head %0d", log_count, log_slot));
+            if (count_rewrite != rewrites_before) fail("scrub off: a rewrite while scrubbing was disabled");
+            pop_log;
+            scrub_enable = 1;
+            upset_sequence = -1;
+        end
+    endtask
+
     integer i, slot, start_data, start_hs, start_cycle, mark_count, mark_replay;
     reg [255:0] saved0, saved1;
 
     // A single directed case can be chosen, for example +case=split2 or
-    // +case=rewrite1; the bench then ends after the directed cases.
+    // +case=rewrite1; the bench then ends after the directed cases. The peer
+    // cases +case=timeout, +case=restart and +case=scrub_off each run alone
+    // after the bring-up.
     string  chosen_case = "";
     integer split_only = -1;
     integer rewrite_only = -1;
+    string  peer_case = "";
 
     initial begin
         link_rx_ready = 0;
@@ -591,6 +957,7 @@ module link_layer_tb;
         if ($value$plusargs("case=%s", chosen_case)) begin
             if (chosen_case.substr(0, 4) == "split") split_only = chosen_case.substr(5, 5).atoi();
             else if (chosen_case.substr(0, 6) == "rewrite") rewrite_only = chosen_case.substr(7, 7).atoi();
+            else if (chosen_case == "timeout" || chosen_case == "restart" || chosen_case == "scrub_off") peer_case = chosen_case;
             else fail($sformatf("unknown case %s", chosen_case));
             $display("directed case %s only", chosen_case);
         end
@@ -604,6 +971,26 @@ module link_layer_tb;
         if (!link_up) fail("link not up after 6 slots");
         report_counts("bring-up");
         if (count_lost != 0 || count_alarm_lost != 0) fail("loss during bring-up");
+
+        // A peer case runs alone after 30 slots of full load, then drains.
+        if (peer_case != "") begin
+            host_enable = 1;
+            wait_slots(30);
+            if (peer_case == "timeout") case_timeout;
+            else if (peer_case == "restart") case_restart;
+            else case_scrub_off;
+            report_counts(peer_case);
+            ack_hold = 0;
+            set_delay(0);
+            host_enable = 0;
+            wait_slots(60);
+            report_counts("final");
+            if (!payload_jumps_ok && payloads_taken != next_payload) fail($sformatf("host saw %0d payloads of %0d taken", next_payload, payloads_taken));
+            if (dut.u_control.acked != dut.u_control.next_build) fail("not all acknowledged at the end");
+            if (errors == 0) $display("BENCH PASS");
+            else $display("BENCH FAIL (%0d errors)", errors);
+            $finish;
+        end
 
         // FULL LOAD
         host_enable = 1;
@@ -807,14 +1194,7 @@ module link_layer_tb;
                 want = (done[0] == 0) ? 0 : (done[1] == 0) ? 1 : 2;
                 @(negedge clk);
                 scrub_enable = 0;
-                inject_first = 9'd37 + 9'd101 * want;
-                inject_count = 4'd1;
-                inject_arm = 1;
-                @(negedge clk);
-                inject_arm = 0;
-                while (!dut.u_tx.inject_active) @(negedge clk);
-                target = dut.u_tx.build_slot;
-                upset_sequence = dut.u_tx.build_header_sequence;
+                inject_next(9'd37 + 9'd101 * want, 4'd1, target);
 
                 // 128 builds later the slot is the next to be built.
                 wait_cycles(256);

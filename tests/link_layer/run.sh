@@ -41,14 +41,26 @@ run_width() {
         fail "Verilator build failed at width $width, see $dir/build.log"
     fi
 
+    run_case "$dir" "$width" run ""
+    local name
+    for name in timeout restart scrub_off; do
+        run_case "$dir" "$width" "$name" "+case=$name"
+    done
+}
+
+# One run of the bench: the whole sequence, or one peer case.
+run_case() {
+    local dir=$1 width=$2 name=$3 plusarg=$4
+    local log="$dir/$name.log"
     local status=0
-    timeout 900 "$dir/obj/link_layer_tb" > "$dir/run.log" 2>&1 || status=$?
-    grep -v "^- " "$dir/run.log" | grep -E "^(CASE|FIGURE|ERROR|BENCH)|trial|stress:" || true
-    [ "$status" -eq 0 ] || fail "simulation exited with status $status at width $width, see $dir/run.log"
-    grep -q "^BENCH FAIL" "$dir/run.log" && fail "bench failed at width $width, see $dir/run.log"
-    grep -q "^ERROR" "$dir/run.log" && fail "errors at width $width, see $dir/run.log"
-    grep -q "%Error\|%Warning.*Assert" "$dir/run.log" && fail "simulator error at width $width, see $dir/run.log"
-    [ "$(grep -v '^- ' "$dir/run.log" | tail -n 1)" = "BENCH PASS" ] || fail "no BENCH PASS at width $width"
+    echo "--- $name"
+    timeout 900 "$dir/obj/link_layer_tb" $plusarg > "$log" 2>&1 || status=$?
+    grep -v "^- " "$log" | grep -E "^(CASE|FIGURE|ERROR|BENCH)|trial|stress:" || true
+    [ "$status" -eq 0 ] || fail "simulation exited with status $status at width $width, see $log"
+    grep -q "^BENCH FAIL" "$log" && fail "bench failed at width $width, see $log"
+    grep -q "^ERROR" "$log" && fail "errors at width $width, see $log"
+    grep -q "%Error\|%Warning.*Assert" "$log" && fail "simulator error at width $width, see $log"
+    [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] || fail "no BENCH PASS in $name at width $width"
 }
 
 run_width 32
