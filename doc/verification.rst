@@ -242,6 +242,26 @@ RTL copy without the matching discard check. A read of an old row 0 with a
 new row 1 was never produced, because the new row 1 is written about 19
 cycles after the pick and the scrubber has read both old rows by then.
 
+The loopback can also stand in for a peer that holds its ack field, sets
+``restart_req`` in one handshake (the codeword is encoded again) or delays
+every flit by a number of core cycles. Three peer cases use it, each run
+alone after the bring-up. ``timeout`` releases a held ack into the apply
+cycle of a time-out go-back (``REPLAY_TIMEOUT`` 2, a handshake every second
+slot, verdicts aimed at slot cycles 120 and 121), and then with
+``REPLAY_TIMEOUT`` 14 releases it as the count reaches its limit, so that
+``acked`` moves in the slot of the decision at which the time-out would fire.
+``restart`` sets ``restart_req`` with the receive buffer part full and aims it
+at the cycle before a slot decision, so that a build and a handshake decision
+fall in the cycle after the restart. ``scrub_off`` stores a flit with six
+upsets with the scrub enable clear, and a lost flit must go out within three
+time-outs, with no pass counted, one log entry and one alarm. Each case must
+reach its condition, or it fails. Three checks run in every case and in the
+full sequence: the specification's replay time-out rule at every slot
+decision, no data slot decided behind ``acked``, and an advertised credit
+never beyond ``expected - occupancy + 64``. On the RTL before the mends of
+these three faults each peer case failed at both widths and the full
+sequence passed.
+
 Voted lanes
 -----------
 
