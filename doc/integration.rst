@@ -55,6 +55,8 @@ Clocks and pin timing
 ``core_clk`` is 133.3 MHz (7.5 ns) from its pad. ``link_rx_clk`` and
 ``host_rx_clk`` come with their data from the peer and the host, at no more
 than 66.7 MHz (15 ns), and are asynchronous to the core and to each other.
+Either receive clock may stop at any beat and resume later; no period is
+shorter than 15 ns.
 ``link_tx_clk`` and ``host_tx_clk`` are forwarded at ``core_clk`` / 2, and
 each leaves the die through a path that matches its data's.
 
@@ -133,7 +135,9 @@ counters, the error log and the protocol state are kept.
 ``SOFT_RESET`` bit      traffic                                         end of the reset
 ======================= =============================================== ===========================================
 [0] link receive path   a partly received flit is lost; ``STATUS[2]``   the adapter sends a handshake with ``nak``
-                        is set while the path is in reset               set, and the peer replays what was lost
+                        is set while the path is in reset               set if it is up, and the peer replays what
+                                                                        was lost; a down adapter resumes its
+                                                                        restart handshakes
 [1] host receive path   a partly received packet is lost and every      the adapter sends a credit restart packet;
                         credit the host holds is cancelled; payloads    the host sets its count of sent packets to
                         already complete are kept and sent              zero and takes the new credit total
@@ -156,10 +160,10 @@ packets need no credit. After the credit restart packet the host:
 #. clears the counters by writing them, and ``ALARM`` by writing ones;
 #. polls ``STATUS[0]`` until the link is up.
 
-Read data follows its read within 64 host beats. The host must keep one read
-outstanding at a time, since a read that arrives while the data of an
-earlier one is still waiting is dropped and counted in ``HOST_DROPPED``, as
-is a packet of another type or length.
+Read data follows its read as the interface's Host packets section gives.
+The host must keep one read outstanding at a time, since a read that
+arrives while the data of an earlier one is still waiting is dropped and
+counted in ``HOST_DROPPED``, as is a packet of another type or length.
 
 Error handling
 --------------
@@ -201,9 +205,9 @@ the core clock:
 #. With ``rst_n`` low and ``core_clk`` running, raise ``bist_mode`` and hold
    ``test_mode`` and ``scan_en`` low. Release ``rst_n`` and keep
    ``bist_mode`` high. The receive clocks need not run.
-#. ``bist_done`` rises when all six SRAMs are tested, 2,571 core cycles after
-   ``rst_n`` is released in the simulation of run 058's final netlist.
-   ``alarm`` rises at the first mismatch. Both hold until ``rst_n``.
+#. ``bist_done`` rises when all six SRAMs are tested, at the 2,570th rising
+   edge of ``core_clk`` after ``rst_n`` is released. ``alarm`` rises at the
+   first mismatch. Both hold until ``rst_n``.
 #. To return to the functional mode, assert ``rst_n``, lower ``bist_mode``
    and release ``rst_n``.
 

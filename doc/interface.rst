@@ -96,14 +96,15 @@ starting such a reset and receiving it.
 The adapter sends at most one packet at a time, in this order of priority:
 credit restart, read data, credit, then data and lost notices in sequence
 order. A credit packet is sent whenever ``G`` has changed since the last one.
-Read data follows its config read within 64 host beats.
+Read data follows its config read within 64 host beats, from the read's last
+byte to the first byte of its read data.
 
 Registers
 ---------
 
 Registers are 32 bits wide and addressed by an 8-bit index. Unused bits read
-0, writes to read-only registers and unused addresses are ignored, and a read
-of an unused address returns 0.
+0, write-only registers read 0, writes to read-only registers and unused
+addresses are ignored, and a read of an unused address returns 0.
 
 ======= =================== ====== ============================================================
 index   name                access contents
@@ -112,7 +113,7 @@ index   name                access contents
 0x01    ``CONTROL``         RW     [0] scrub enable (1), [15:8] ``HANDSHAKE_PERIOD`` (16),
                                    [23:16] ``REPLAY_TIMEOUT`` in slots (32)
 0x02    ``SOFT_RESET``      WO     [0] reset the link receive path, [1] reset the host receive path;
-                                   self-clearing, reads 0
+                                   self-clearing
 0x03    ``STATUS``          RO     [0] link up, [1] ``alarm`` pin, [2] link receive path in reset,
                                    [3] ``nak_pending``, [15:8] receive buffer occupancy,
                                    [23:16] ``next_build - acked``
@@ -126,7 +127,8 @@ index   name                access contents
 0x0A    ``NAK_SENT``        RC     NAK handshakes sent
 0x0B    ``REPLAYS``         RC     go-back-N replays started (NAK or time-out)
 0x0C    ``SCRUB_REWRITES``  RC     replay entries rewritten by the scrubber
-0x0D    ``LOST``            RC     lost flits sent or received, and flits discarded by a restart
+0x0D    ``LOST``            RC     every lost flit sent (replays too) or accepted, and flits
+                                   discarded by a restart
 0x0E    ``HOST_DROPPED``    RC     host packets dropped
 0x0F    ``SCRUB_PASS``      RO     [15:0] core cycles of the last complete scrub pass,
                                    [31:16] scrub passes completed
@@ -135,7 +137,7 @@ index   name                access contents
 ======= =================== ====== ============================================================
 
 Counters (RC) are 16 bits, saturate at 0xFFFF and clear on a write of any
-value. ``HANDSHAKE_PERIOD`` of 0 is taken as 1. The error log holds eight
+value; a read leaves them unchanged. ``HANDSHAKE_PERIOD`` of 0 is taken as 1. The error log holds eight
 entries; a ninth is dropped and sets ``ALARM[2]``.
 
 The ``alarm`` pin is the OR of the ``ALARM`` bits in ``func`` mode.
@@ -146,7 +148,7 @@ built into the replay buffer is stored with ``count`` consecutive bits
 inverted, from flit bit ``first`` upwards (modulo 512). The stored copy is
 what the serializer sends and what the scrubber reads, so the upset behaves
 like one that struck the SRAM. A second write before the first is used
-replaces it.
+replaces it, and a write with a count of 0 cancels an armed upset.
 
 Where requests meet
 -------------------
@@ -165,6 +167,8 @@ picked, from the pick to its last rewrite      cancelled, and the slot is scrubb
 receive banks, write and read in one cycle     the decoder's write goes first, the host read waits
 decoder input, received and scrub flit ready   the received flit goes first, at a flit boundary;
                                                a flit being fed is never interrupted
+scrub rewrite of a slot between the            each row is sent as stored when it is read, so one
+serializer's two row reads of it               row may leave corrected
 host credit, packet arrives as a credit is     the credit is sent in a later packet; ``G`` and the
 granted                                        packet count are independent counters
 NAK and periodic handshake due together        one handshake carries both
@@ -185,7 +189,8 @@ link receive reset       the link capture domain, its FIFO pointers and their
 (``SOFT_RESET[0]``)      synchronizers, the core-side word assembly and the receive word
                          FIFO. A partly received flit is lost. The protocol state is kept.
                          When the path is out of reset the adapter sends a handshake with
-                         ``nak`` set, so the peer replays anything lost.
+                         ``nak`` set if it is up, so the peer replays anything lost; a
+                         down adapter resumes its restart handshakes.
 host receive reset       the host capture domain, its FIFO pointers and their
 (``SOFT_RESET[1]``)      synchronizers and the packet parser. A partly received packet is
                          lost, and every credit the host holds is cancelled. Payloads
@@ -198,8 +203,8 @@ path is out of reset, and accepts a transfer on the first beat after, in
 these cases:
 
 * link receive: the first beat of the adapter's first handshake with
-  ``restart_req`` after ``rst_n``, or of its first NAK handshake after a link
-  receive reset;
+  ``restart_req`` after ``rst_n``, or of its first handshake after a link
+  receive reset (a NAK handshake while up);
 * host receive: the first beat of the credit restart packet.
 
 The core clock domain and the two divided transmit domains are reset only by
