@@ -66,8 +66,9 @@ N2    serious   A replay moves ``next_send`` back, and a build   The build limit
                 limit counted from it withdraws places already   highest sequence sent once, so a replay never    sending at full rate through a 32-flit
                 promised to the host, whose data is then lost.   withdraws a place.                               replay, every payload once and in order)
 N3    serious   An uncorrectable unacknowledged replay entry     The slot is marked lost and a lost flit with     bench ``scrub`` (five injected bits);
-                is replayed for ever and the link hangs.         the same sequence replaces it, which the peer    protocol model
-                                                                 accepts and reports.
+                is replayed for ever and the link hangs.         the same sequence replaces it, which the peer    protocol model; link layer unit bench
+                                                                 accepts and reports. With scrubbing disabled a   ``scrub_off``
+                                                                 replay time-out has the slot read.
 N4    serious   A handshake cannot tell a reset peer from one    A restart request and answer; only a restart     bench ``reset_chip`` and ``restart``;
                 that is replaying, so either payloads are        moves ``expected``, once per peer reset, and an  protocol model (one-sided and double
                 dropped as duplicates or replays are delivered   ordinary handshake never does. Model checking    resets)

@@ -180,7 +180,8 @@ without checking the credit limit. Rule: when ``acked`` moves past
 ``next_send``, ``next_send`` takes the new ``acked``.
 Bench test: ``REPLAY_TIMEOUT`` of 1 with the peer delaying its
 acknowledgments. After each acknowledgment of ``s``, no flit below ``s`` may
-be sent.
+be sent. The link layer unit bench's ``timeout`` case also releases an ack
+into the cycle in which a time-out go-back is applied.
 
 **Data sent while peer_restart_seen is set** (``FIX_NO_DATA_WHILE_SEEN``).
 A restarts for B's request and answers with ``restart_ack``. B comes up, and
