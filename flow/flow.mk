@@ -225,7 +225,7 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 # sign-off's RC corner: for example func:slow:design+setup or func:fast:hold (steps: detours, sramnets,
 # clockslew, design, skew, synchold, setup, hold, sizeup, rails; eco_repair.tcl and rail_currents.tcl describe them). Each round
 # extracts in a session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says
-# why). The default is three rounds:
+# why). The default is four rounds:
 # - the functional mode at the slow corner: repeaters on the long routed nets into and out of the SRAMs
 #   (sramnets, eco_detours.py; run 049's sign-off found receive bank 1's A_BIST_ADDR[0] at 1.535 ns of slew
 #   without them, on 2,358 um of routed path), repeaters on leaf clock nets whose register clock pins are
@@ -235,6 +235,11 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 #   as repaired, run 035), electrical repair, later clocks for registers under the setup margin with time to
 #   spare after them (skew), setup, and hold, which at the slow corner is the SRAM data inputs' (their hold
 #   time is about 1 ns there);
+# - the functional mode at the slow corner again: later clocks (skew), setup and hold. The host credit
+#   path from the voted lanes into u_host.granted crosses the core (about 950 um of routed wire); after the
+#   tree's and the global route's later clocks it entered the ECO rounds of run 061 at -0.47 ns, and one
+#   skew step with setup repair left it at -0.18 ns, while the paths out of those registers had 2.2 ns to
+#   spare;
 # - the functional mode at the fast corner: repeaters on nets routed over 2,500 um and clock sinks moved off
 #   leaves whose wire to them runs round the SRAMs (detours), clock buffers that overload a Metal1 rail section between two
 #   strap via stacks move apart (rails, at the fast corner, whose currents are the highest), electrical
@@ -249,8 +254,8 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 # clock nets' routed loads.
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
-ECO_ROUNDS ?= func:slow:sramnets+clockslew+sizeup+design+skew+setup+hold func:fast:detours+rails+design+sizeup+synchold+hold \
-	scan:fast:synchold+hold
+ECO_ROUNDS ?= func:slow:sramnets+clockslew+sizeup+design+skew+setup+hold func:slow:skew+setup+hold \
+	func:fast:detours+rails+design+sizeup+synchold+hold scan:fast:synchold+hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to
