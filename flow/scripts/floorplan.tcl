@@ -15,6 +15,10 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
+proc snap_down {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
 # SYNTHESIS BUFFERS
 # ABC's buffers are removed here; placement buffers only the nets that need it.
 remove_buffers
@@ -63,6 +67,20 @@ set pad_limited [expr {$south_pads * ($pad_width + $pad_gap) + 2 * $ring_depth}]
 set facing_limited [expr {2 * ($ring_depth + $facing_pads * ($pad_width + $pad_gap) - 2.0 * $core_width / 3.0) + $core_width}]
 set die_size [expr {ceil(max($core_limited, $pad_limited, $facing_limited))}]
 record [format "die %.0f um: core %.1f, south pads %.1f, north and east pads %.1f" $die_size $core_limited $pad_limited $facing_limited]
+
+# The specification's die is at most 2420 x 2420 um, the die around the L that 52% set at the RTL freeze.
+# Cells added since then raise the utilization rather than the die: the mends of commit 24772a3 took
+# the cells to 747,090 um2, whose L at 52% (a 1680.96 um core) would have made a 2421 um die (run 061),
+# so the core keeps the box that the die leaves, 1680.00 x 1678.32 um, at 52.1%.
+set die_limit 2420.0
+if {$die_size > $die_limit && max($pad_limited, $facing_limited) <= $die_limit} {
+    set core_width [snap_down [expr {$die_limit - 2 * ($ring_depth + $core_clearance)}] $site_width]
+    set core_height [snap_down [expr {$die_limit - 2 * ($ring_depth + $core_clearance)}] $row_height]
+    set die_size $die_limit
+    record [format "die held at %.0f um: core box %.2f x %.2f um, L area %.0f um2, utilization %.1f%%" $die_size \
+        $core_width $core_height [expr {8.0 / 9.0 * $core_width * $core_height}] \
+        [expr {100.0 * ($cell_area + $macro_area) / (8.0 / 9.0 * $core_width * $core_height)}]]
+}
 
 # OUTLINE
 set core_x0 [snap [expr {($die_size - $core_width) / 2}] $site_width]
