@@ -274,7 +274,18 @@ foreach step $::env(ECO_STEPS) {
             repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
             mend_hold ${tag}_holdcell
         }
-        skew { delay_failing_captures skew $eco_setup_margin; read_round_parasitics }
+        skew {
+            # A register may take up to three chains in one round, each timed on the extraction read
+            # again, while its own outputs keep the spare: run 065's host credit registers
+            # (u_host.granted) missed setup by 0.92 ns at the place stage, more than the tree's, the
+            # global route's and one chain a round make up.
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                set leaves [failing_captures $eco_setup_margin]
+                if {[dict size $leaves] == 0} break
+                delay_captures skew $leaves
+                read_round_parasitics
+            }
+        }
         synchold { delay_held_launches ${tag}_synchold $eco_hold_margin; read_round_parasitics }
         sizeup { size_up_drivers }
         clockslew { repeat_clock_leaves ${tag}_clockslew; read_round_parasitics }
