@@ -35,6 +35,13 @@ and 745,325 um2 with scan flops, which with the SRAMs at 52% give an L of
 2420 um die (the floorplan of run 028). The RTL of 1083e6d gave 746,816 um2,
 a 1681.0 x 1682.1 um box and a 2421 um die (runs 022 to 025).
 
+The replay controller's mends of commit 24772a3 took the cells to 37,169
+logic cells and 747,090 um2, whose L at 52% would be a 1680.96 um core and a
+2421 um die (run 063), over the specification's die of at most 5,856,400 um2.
+The floorplan now holds the die at 2420 um whenever the pads fit in it, and
+the core keeps the box that the die leaves, 1680.00 x 1678.32 um, the L of
+the RTL freeze, at 52.1% (commit 2697cdb).
+
 The core is sized from the synthesized cell area at 52% utilization over the
 L, where the utilization is the cell and SRAM area over the area of the L. The
 L is a box of W x H with a W/3 x H/3 corner removed, so its area is 8/9 of the
@@ -873,7 +880,10 @@ delays the clock of registers that end a failing setup path while every path
 out of them has 1 ns to spare, by three buffers between their leaf clock net
 and their clock pins: the scrub capture registers were clocked 0.6 ns ahead
 of the decoder's output registers that launch into them, and setup repair,
-which by then only resized, stopped at -0.33 ns in run 033.
+which by then only resized, stopped at -0.33 ns in run 033. A register may
+take up to three chains in one round, each timed on the extraction read
+again, as long as its outputs keep the 1 ns (commit a26bf55, for run 065's
+host credit registers, which missed setup by 0.92 ns at the place stage).
 
 The ``rails`` step (``rail_currents.tcl``) works on the current in the
 Metal1 rails. A row's cells draw their current through the rails at its
@@ -902,9 +912,11 @@ moved ``clkbuf_8_149__f`` (78.4 uA) to (912.96, 1292.76) um,
 ``clkbuf_8_145__f`` (67.2 uA) to (823.20, 1273.86) um and one BIST clock
 driver of receive bank 1 (46.8 uA) by 13 um, and then found none over.
 
-Release 1.0.1 ran eleven default rounds. Release 1.1 runs three
+Release 1.0.1 ran eleven default rounds. Release 1.1 ran three
 (``ECO_ROUNDS`` in ``flow.mk``), since the stages before routing now reach
-the routed database within about 0.15 ns of setup closure. The route-timing
+the routed database within about 0.15 ns of setup closure; the flow now runs
+four, with a second round at the slow corner for the host credit path (run
+063). The route-timing
 stage (``make route-timing``) times that database in every mode at the slow
 and fast corners on the same extraction as the rounds, before any of them.
 Each round fixes a class of violation that only the routed wires show:
@@ -921,6 +933,11 @@ functional mode, fast       detours, rails, design, sizeup,         the clock ne
                                                                     slew at the fast corner; fast hold follows
                                                                     the first round's repairs and the routed
                                                                     leaf clock wires
+functional mode, slow       skew, setup, hold                       the host credit path from the voted lanes into
+(second)                                                            ``u_host.granted`` crosses the core on about
+                                                                    950 um of routed wire; one skew step left it
+                                                                    at -0.18 ns in run 061, with 2.2 ns to spare
+                                                                    after those registers
 scan mode, fast             synchold, hold                          the shift paths' hold follows the same routes
 =========================== ======================================= =============================================
 

@@ -53,3 +53,8 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 056,2026-12-24,"d2db6a7, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final and sign-off timing,0.446,0,-0.013,0,0,n/a,"placement differs from run 055's; place +0.233; overflow 0/0; 0 route violations; routed before ECO setup +0.142, hold -0.05 fast; scan round hold repair left u_core.rxbuf_data[6]/SCD at -0.060 with no buffer (RSZ-0064); sign-off timing fails hold -0.013151 ns there (fast, every mode), setup +0.446053, electrical and clocks pass; led to mend_hold (9ebc424)"
 058,2026-12-24,"038c936 (release 1.1) from a clean clone, make signoff NUM_THREADS=8",GDS and whole sign-off (release run),0.299,0,0.076,0,0,926133,"06:12:58 to 08:11:27 (1 h 58 min), GDS 07:28; every stage database, the final DB, DEF and netlist byte for byte run 055's; mend_hold 0 delay cells in each round; SIGNOFF OPEN, 29 passed, open routing (tool row); record 22 of 22; slack 60 of 60 (+0.298567/+0.076214), routed before ECO +0.298/+0.007 (flow), electrical and clocks pass (83.71 ps), power 110.95 mW, IR VSS 0.603% VDD 0.524%, DRC and LVS clean; own checks all pass, electromigration 0.772; views 12 of 12, pinout-check 18 of 18"
 059,2026-12-24,"038c936, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",final and sign-off timing,0.450,0,0.027,0,0,n/a,"06:12:58 to 08:04 (1 h 51 min); global placement differs from run 058's (same as run 056's); place +0.233; overflow 0/0; 0 route violations; routed before ECO setup +0.142, hold -0.047 fast; mend_hold: two delay cells at u_core.rxbuf_data[6]/SCD in round 2; sign-off timing (--only timing, own --out) 8 of 8 pass: setup +0.45027, hold +0.026573 (scan fast; +0.070692 functional), clock slew 82.6 ps"
+061,2026-12-24,"24772a3 from a clean clone, make signoff NUM_THREADS=8",route and ECO rounds 1-2 (stopped),-0.473,n/a,-0.129,0,0,n/a,"18:12 to 20:00; 37,169 logic cells (37,049 before the mends); place stage setup -0.385 ns on u_host.granted (the host credit path from the voted lanes, about 950 um of routed wire); overflow 0/0; 0 route violations; routed before ECO setup -0.473 (6 endpoints, u_host.granted[2..7]), hold -0.129 fast; ECO round 1 (skew 24 clock pins, setup repair) left -0.182 ns on the flow extraction; stopped in the scan round; its databases continued as run 063"
+062,2026-12-24,"24772a3, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",route (stopped in ECO round 1),-0.670,n/a,-0.055,0,0,n/a,"18:12 to 19:50; place stage -0.922 ns, routed before ECO setup -0.670 on u_host.granted[6], hold -0.055 fast; overflow 0/0; 0 route violations; the same path as run 061 at another density, so a placement change alone was not taken; stopped"
+063,2026-12-24,"76a2f15 in run 061's clone, make signoff NUM_THREADS=8 (stages to the route and ECO round 1 kept)",GDS and whole sign-off,0.226,0,0.071,0,0,944203,"20:01 to 21:48; ECO round 2 (slow: skew 6 pins on the granted registers, setup) -0.136 to +0.165; round 3 139 hold buffers, round 4 17; no delay cell from mend_hold; sign-off (by hand with --record, 20:46 to 21:40) FAIL, 27 passed, failed goals (die 5,861,241 um2, a 2421 um die), open routing (tool row): slack 60 of 60 (+0.22616/+0.070964), clock slew 90.6 ps, power 112.24 mW, IR VSS 0.582% VDD 0.509%, DRC and LVS clean; own checks all pass, electromigration 0.654; its recorded figures not kept; led to 2697cdb"
+064,2026-12-24,"76a2f15 from a clean clone, make signoff NUM_THREADS=8",global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"20:04; ended at 20:45 in its global-route stage by a pkill meant for run 063's sign-off, resumed in the same clone, stopped at 21:45 in the route stage once run 063's die was seen (the same 2421 um die)"
+066,2026-12-24,"2697cdb, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",global placement (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"21:45; stopped at 21:52 in global placement to leave the cores to run 065"
