@@ -5,9 +5,8 @@ Commit 24772a3 mends three faults of the replay controller (a time-out
 go-back that resent acknowledged flits and a time-out in a slot in which
 ``acked`` moved, the old credit after a peer restart, and a stall with
 scrubbing disabled). These runs laid its RTL out with release 1.1's flow and
-found two things to change in the flow before the layout of record (run
-065): an ECO round for the host credit path, and a die that had grown by
-1 um.
+found two things to change in the flow: an ECO round for the host credit
+path, and a die that had grown by 1 um. Run 065 (its own record) took both.
 
 Run 061: the main flow
 ----------------------

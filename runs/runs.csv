@@ -58,3 +58,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 063,2026-12-24,"76a2f15 in run 061's clone, make signoff NUM_THREADS=8 (stages to the route and ECO round 1 kept)",GDS and whole sign-off,0.226,0,0.071,0,0,944203,"20:01 to 21:48; ECO round 2 (slow: skew 6 pins on the granted registers, setup) -0.136 to +0.165; round 3 139 hold buffers, round 4 17; no delay cell from mend_hold; sign-off (by hand with --record, 20:46 to 21:40) FAIL, 27 passed, failed goals (die 5,861,241 um2, a 2421 um die), open routing (tool row): slack 60 of 60 (+0.22616/+0.070964), clock slew 90.6 ps, power 112.24 mW, IR VSS 0.582% VDD 0.509%, DRC and LVS clean; own checks all pass, electromigration 0.654; its recorded figures not kept; led to 2697cdb"
 064,2026-12-24,"76a2f15 from a clean clone, make signoff NUM_THREADS=8",global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"20:04; ended at 20:45 in its global-route stage by a pkill meant for run 063's sign-off, resumed in the same clone, stopped at 21:45 in the route stage once run 063's die was seen (the same 2421 um die)"
 066,2026-12-24,"2697cdb, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",global placement (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"21:45; stopped at 21:52 in global placement to leave the cores to run 065"
+065,2026-12-24,"2697cdb from a clean clone, updated to a26bf55 before the final stage, make gds NUM_THREADS=8",ECO round 2 (stopped by RSZ-0074),-0.976,n/a,-0.413,0,n/a,n/a,"21:45 to 23:10; die 2420 um, L 2,506,202 um2 at 52.1%; floorplan check 11 of 11; place -0.916 on u_host.granted[7]; cts -0.616; overflow 0/0; routed before ECO setup -0.976 (6 granted endpoints), hold -0.413 fast (receive bank 1 BIST address); ECO round 1: skew 3 passes (6, 6, 3 pins), setup -0.334, 34 hold buffers; round 2 entered -0.330, no skew candidate, setup repair stopped with RSZ-0074 (net _06225_); no GDS or sign-off"

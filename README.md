@@ -12,6 +12,24 @@ for the host, and a memory BIST and 16 scan chains test the chip.
 
 <img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 058: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
+**Main is ahead of release 1.1 and has no layout of record.** Commit
+24772a3 mends three faults of the replay controller (RTL freeze, below), and
+the link layer bench tests each. Laid out with release 1.1's flow, that RTL
+missed setup on the host credit path (run 061), and with a second slow ECO
+round (76a2f15) it passed every sign-off check but the die area goal (run 063:
+`SIGNOFF FAIL`, 27 passed; failed: goals; open: routing; slack 60 of 60 at
++0.226 ns setup and +0.071 ns hold, DRC and LVS clean, power 112.24 mW, drop
+0.582% and 0.509%, every own check passing, electromigration 0.654). Its die
+was 2421 um (5,861,241 um2, at most 5,856,400), since the added cells grew
+the L at 52%. The floorplan now holds the die at 2420 um (2697cdb) and the
+ECO skew step takes up to three chains a round (a26bf55). Run 065, with
+both, did not close: on the held die its routed database missed setup by
+0.976 ns on the same path, three skew chains and setup repair in the first
+round left -0.330 ns, and the second round's setup repair stopped the flow
+(`RSZ-0074`, no tree from the global routes for one net).
+No layout of main has been signed off, so `runs/signoff.csv` still holds
+release 1.1's figures; `runs/061-replay-mends-layout.rst` gives the runs.
+
 **Release 1.1 is the latest release, and it is not signed off.** Its
 release commit is 038c936. Run 058, its release run, cloned the repository
 at 038c936 into a new folder with an empty build folder and ran
@@ -137,6 +155,25 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
 * 53 clusters of spare cells, 371 cells, after global placement, with the
   spare flops in the chains.
 
+## How the flow of main differs from release 1.1
+
+* A second ECO round at the slow corner (skew, setup, hold) after the first,
+  for the host credit path into `u_host.granted`, which crosses the core
+  (runs 061 and 063).
+* The floorplan holds the die at the specification's 2420 um: cells added
+  since the freeze raise the utilization over the freeze's L (52.1%) rather
+  than the die (run 063's 2421 um die failed the die area goal).
+* The ECO rounds' skew step puts up to three delay chains on a register in
+  one round, each timed again, while its outputs keep 1 ns to spare: on the
+  held die run 065's place stage missed setup by 0.92 ns on the same host
+  credit path (0.39 ns in run 061).
+
+Run 065 took the last two changes together and stopped in its second ECO
+round, short of setup on that path (`runs/065-held-die.rst`).
+
+No script or patch of release 1.1's layout lies outside the flow: its ECO
+rounds are flow stages, and they ran again on the new layout.
+
 ## Pictures
 
 The picture is the routed GDS of run 058, release 1.1's release run, drawn
@@ -165,6 +202,15 @@ drawn as 2,506,202 um2 in a 1680.00 x 1678.32 um box, and a 2420 x 2420 um
 die, which the core sets (floorplan of run 028). Runs 022 to 025 were built
 from the RTL of 1083e6d (37,134 logic cells, 746,816 um2, a 2421 um die) and
 run 021 from the RTL before the freeze.
+
+Commit 24772a3 changes the replay controller for three faults, each with a
+failing test of the link layer bench that passes after it
+(`doc/verification.rst`, Link layer unit bench): a time-out go-back that
+resent acknowledged flits, and a time-out that fired in the slot in which
+`acked` moved; the old numbering's credit in a build or slot decision just
+after a peer restart; and a stall for ever on an uncorrectable replay entry
+with scrubbing disabled. It adds 120 logic cells (37,169, 747,090 um2), and
+the floorplan holds the die at 2420 um with the freeze's L (52.1%).
 
 ## Layout of the repository
 
@@ -212,6 +258,14 @@ sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
 
 ## Open items
 
+Main's layout is open: the mended RTL of 24772a3 has no layout that passes
+every sign-off check apart from the `tool:` row. Run 063's layout failed the
+die area goal; the floorplan and ECO changes made for it (2697cdb, a26bf55)
+are in main, and run 065, which has both, stopped in its second ECO round
+at -0.330 ns on the host credit path (`runs/065-held-die.rst`). Closing it
+needs that path placed short, not more skew: its registers had no spare
+left for a further chain.
+
 `signoff/pending` lists every check that does not pass with its figure and
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. It now holds one row:
@@ -221,10 +275,19 @@ without a colon. It now holds one row:
   TopMetal2. The rule therefore finds 47 nets above Metal5 on any layout of
   this chip, and cannot serve a chip whose ports are bond pads. The row stays
   as a `tool:` row in `signoff/pending` (tried again with signoff 1.6d on runs
-  028 to 044, 055 and 058), and our own check `routing_layers`, which reads the routed DEF
+  028 to 044, 055, 058 and 063), and our own check `routing_layers`, which reads the routed DEF
   and counts every signal wire and via, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
+
+* The host credit path from the voted lanes into `u_host.granted` crosses
+  the core, and the mended RTL's placements missed setup on it by 0.39 to
+  0.92 ns at the place stage (runs 061, 062 and 065). The flow closes it by
+  clocking those registers later (four delay chains, about 1.3 ns, in run
+  063), not by placing the path's logic together: no region, guide or RTL
+  change keeps it short. Run 061's routed database missed hold by 0.129 ns
+  before the ECO rounds, so release 1.1's "hold met before ECO" does not hold
+  for the mended RTL.
 
 * The overflow of the channel between replay banks 2 and 3 went with a
   lower Metal3 derating in global routing (0.3 instead of 0.5), not by
