@@ -19,7 +19,7 @@ help:
 	@echo "                     lock, design, bench, coverage and mutants; unit benches and the pinout check (NUM_THREADS is the whole budget, at least 4)"
 	@echo "make bench           the top-level bench on the RTL (all runs)"
 	@echo "make decoder-bench   the decoder's unit bench and its latency"
-	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases"
+	@echo "make link-layer-bench  the link layer's unit bench with the directed scrub-window cases and the peer cases"
 	@echo "make synth floorplan gpl place scan cts grt route final gds   the flow stages (gpl-scan: the chains on the global placement, for CI)"
 	@echo "make model           the Murphi models (outside CI)"
 	@echo "make signoff         every level from a clean checkout to GDS, then the sign-off and our own checks"

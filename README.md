@@ -237,7 +237,7 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make test` | the CI set, in three lanes side by side: the flow through global placement with the voted-lane tests, the chains stitched and legalized on the global placement (`make gpl-scan`), and `signoff --early` and the floorplan check on that database; lock, design, bench, coverage and mutants through `signoff`; the decoder and link layer benches and the pinout check |
 | `make bench` | the top-level bench on the RTL, all runs |
 | `make decoder-bench` | the decoder's unit bench and its latency |
-| `make link-layer-bench` | the link layer's unit bench, with the directed scrub-window cases |
+| `make link-layer-bench` | the link layer's unit bench at widths 32 and 16, with the directed scrub-window cases and the peer cases (time-out go-back, restart credit, scrubbing disabled) |
 | `make synth floorplan gpl place scan cts grt route final gds` | the flow stages (`gpl` is global placement, `place` its repair and legalization); each saves a database and restarts only when its inputs' content changes |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run and our own checks |
 | `make own-checks` | our own checks on the final database: scan shift, scan capture, memory BIST and four-state reset simulations of the final netlist, scan capture timing, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
