@@ -298,6 +298,35 @@ foreach lane {0 1 2} centre $lane_centres {
     record [format "lane%d: %d cells in %.2f x %.2f um at (%.2f, %.2f)" $lane [llength $members($lane)] $lane_side $lane_side $lane_x $y0]
 }
 
+# HOST CREDIT
+# The host credit counter's registers (granted, outstanding, take_holdoff) are placed and fixed south-west of
+# the fill band, where the grant compare meets the link control's free build places and the host payload
+# registers, and global placement frees them once it has placed the logic round them. Left to the placer,
+# granted[2..7] went beside the host serializer's compare, 950 um west of the grant, which crossed on 13 wire
+# buffers (1.75 ns): run 065's place stage missed setup there by 0.916 ns. The serializer samples granted a
+# cycle later, with 3.4 ns to spare on that run. A region for the registers made the timing-driven repair
+# of global placement stop (RSZ-2008 on a lane's pin), so they are fixed instead. They stand on every
+# second row, four to a row, 20.16 um apart, so that their logic fits between them.
+set credit_x [snap [expr {$band_x + 10.0}] $site_width]
+set credit_y [expr {$band_y - 60 * $row_height}]
+foreach name [host_credit_registers] index [lsearch -all [host_credit_registers] *] {
+    set inst [$block findInst $name]
+    set x [expr {round(($credit_x + ($index % 4) * 20.16) * $dbu)}]
+    set y [expr {round(($credit_y + ($index / 4) * 2 * $row_height) * $dbu)}]
+    set orient ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x + [[$inst getMaster] getWidth] <= [$box xMax]} {
+            set orient [$row getOrient]
+        }
+    }
+    stop_if {$orient eq ""} "no row for $name at ($x, $y)"
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+record [format "host credit: 13 registers fixed from (%.2f, %.2f)" $credit_x $credit_y]
+
 # POWER GRID
 source flow/scripts/pdn.tcl
 

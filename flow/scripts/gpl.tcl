@@ -36,6 +36,8 @@ foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
 global_placement -density $::env(GPL_DENSITY) -routability_driven -timing_driven -keep_resize_below_overflow 1.0 \
     -pad_left 1 -pad_right 1
 foreach box $blockages { odb::dbBlockage_create $block {*}$box }
+# The host credit registers, fixed by the floorplan, may move from here on.
+foreach name [host_credit_registers] { [$block findInst $name] setPlacementStatus PLACED }
 
 # SPARE CELLS
 # Clusters of spare cells for metal-only ECOs are put among the placed cells, and the legalization of the

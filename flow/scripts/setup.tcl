@@ -122,6 +122,16 @@ proc allow_sram_hold {} {
     puts "SRAM clock pins: hold uncertainty [expr {$uncertainty + $::sram_hold_allowance}] ns for repair"
 }
 
+# HOST CREDIT REGISTERS
+# The host credit counter's registers, which the floorplan places beside the grant compare and global
+# placement then frees.
+proc host_credit_registers {} {
+    set names [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] \
+        {^u_core\.u_host\.(granted|u_credit\.(outstanding|take_holdoff))\\?\[\d+\\?\]\$}]
+    stop_if {[llength $names] != 13} "[llength $names] host credit registers found, not 13"
+    return $names
+}
+
 proc read_constraints {mode} {
     tee -quiet -variable messages [list read_sdc flow/constraints/orizaba_$mode.sdc]
     puts $messages
