@@ -225,7 +225,7 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 # sign-off's RC corner: for example func:slow:design+setup or func:fast:hold (steps: detours, sramnets,
 # clockslew, design, skew, synchold, setup, hold, sizeup, rails; eco_repair.tcl and rail_currents.tcl describe them). Each round
 # extracts in a session of its own, repairs, and routes only the nets that it changed (eco_repair.tcl says
-# why). The default is four rounds:
+# why). The default is five rounds:
 # - the functional mode at the slow corner: repeaters on the long routed nets into and out of the SRAMs
 #   (sramnets, eco_detours.py; run 049's sign-off found receive bank 1's A_BIST_ADDR[0] at 1.535 ns of slew
 #   without them, on 2,358 um of routed path), repeaters on leaf clock nets whose register clock pins are
@@ -235,27 +235,33 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 #   as repaired, run 035), electrical repair, later clocks for registers under the setup margin with time to
 #   spare after them (skew), setup, and hold, which at the slow corner is the SRAM data inputs' (their hold
 #   time is about 1 ns there);
-# - the functional mode at the slow corner again: later clocks (skew), setup and hold. The host credit
-#   path from the voted lanes into u_host.granted crosses the core (about 950 um of routed wire); after the
-#   tree's and the global route's later clocks it entered the ECO rounds of run 061 at -0.47 ns, and one
-#   skew step with setup repair left it at -0.18 ns, while the paths out of those registers had 2.2 ns to
-#   spare;
+# - the functional mode at the slow corner again: later clocks (skew), setup and hold. It was added for the
+#   host credit path from the voted lanes into u_host.granted, which crossed the core on about 950 um of
+#   routed wire and entered the ECO rounds of run 061 at -0.47 ns; one skew step with setup repair left it
+#   at -0.18 ns. Since the floorplan places the host credit registers beside the grant (run 067), that path
+#   enters the rounds met, and the round repairs what the first one leaves under the margin;
 # - the functional mode at the fast corner: repeaters on nets routed over 2,500 um and clock sinks moved off
 #   leaves whose wire to them runs round the SRAMs (detours), clock buffers that overload a Metal1 rail section between two
 #   strap via stacks move apart (rails, at the fast corner, whose currents are the highest), electrical
 #   repair and sizeup against the fast corner's limits (the SRAM inputs allow 0.38 ns of slew there), a
 #   later clock for a synchronizer's first stage where hold into its second stage is under the margin
-#   (synchold, since the net between them is dont_touch; skew.tcl), and hold;
+#   (synchold, since the net between them is dont_touch; skew.tcl; up to three chains, each timed again),
+#   and hold;
 #   every hold step ends with a delay cell at each data pin that hold repair left under the margin
 #   (mend_hold in eco_repair.tcl, since repair can stop without a buffer there, RSZ-0064);
-# - the scan mode at the fast corner: synchold again, and hold of the shift paths.
+# - the scan mode at the fast corner: synchold again, and hold of the shift paths;
+# - the functional mode at the slow corner once more: setup and hold. The host receive data pins are the
+#   scan inputs of the chains, so the fast rounds' hold buffers between those pads and their capture
+#   registers serve the scan mode, whose core_clk reaches the registers about 1 ns later than host_rx_clk,
+#   and they cost functional setup at the slow corner, which those rounds do not load: run 067 ended its
+#   fourth round at -0.067 ns there (host_rx_data[3], nine delay cells), with 0.54 ns of scan hold to spare.
 # Each round's class of violation comes from the routed wires themselves: the estimates before routing
 # take the sign-off's corner scaling and margins, but not the routes' detours round the SRAMs or the
 # clock nets' routed loads.
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
 ECO_ROUNDS ?= func:slow:sramnets+clockslew+sizeup+design+skew+setup+hold func:slow:skew+setup+hold \
-	func:fast:detours+rails+design+sizeup+synchold+hold scan:fast:synchold+hold
+	func:fast:detours+rails+design+sizeup+synchold+hold scan:fast:synchold+hold func:slow:setup+hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to

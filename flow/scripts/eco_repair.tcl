@@ -286,7 +286,17 @@ foreach step $::env(ECO_STEPS) {
                 read_round_parasitics
             }
         }
-        synchold { delay_held_launches ${tag}_synchold $eco_hold_margin; read_round_parasitics }
+        synchold {
+            # A first stage may take up to three chains in one round, each timed on the extraction read
+            # again: in run 067 the host beat FIFO's read-pointer synchronizer stood under leaves 0.47 ns
+            # apart at the fast corner, and one chain in each of two rounds left hold into the second stage
+            # at -0.094 ns.
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                if {[dict size [held_launches $eco_hold_margin]] == 0} break
+                delay_held_launches ${tag}_synchold$pass $eco_hold_margin
+                read_round_parasitics
+            }
+        }
         sizeup { size_up_drivers }
         clockslew { repeat_clock_leaves ${tag}_clockslew; read_round_parasitics }
         rails { spread_rail_currents }
