@@ -110,7 +110,8 @@ def mode_constraints(path):
 # SCAN CHAINS
 # Chain k leaves through u_scan_out<k>'s mux. Walking back from the mux's scan input through the flops'
 # scan data pins, the lockup latches and the buffers reaches the chain's input pad; before stitching the
-# mux takes that pad's net directly. Walking forward from the mux output reaches the output pad.
+# mux takes that pad's net directly. Walking forward from the mux output reaches the output pad; an antenna
+# diode on the way is not a load (run 068 put one on scan_out10's net).
 def driver_of(net):
     drivers = [term for term in net.getITerms() if term.isOutputSignal()]
     return drivers[0] if len(drivers) == 1 else None
@@ -143,7 +144,8 @@ def chain_input_pad(mux):
 def chain_output_pad(mux):
     net = mux.findITerm("X").getNet()
     for _ in range(100):
-        loads = [term for term in net.getITerms() if term.isInputSignal()]
+        loads = [term for term in net.getITerms() if term.isInputSignal()
+                 and not term.getInst().getMaster().getName().startswith("sg13g2_antenna")]
         if len(loads) != 1:
             break
         inst = loads[0].getInst()
