@@ -245,6 +245,40 @@ proc attach_antenna_diodes {detached} {
         $iterm connect $net
     }
 }
+# HOLD ACROSS A SYNCHRONIZER ON TWO LEAVES
+# A synchronizer's first stage whose hold into its second stage is under the margin, and whose clock pin
+# is on another net than the second stage's, moves to the second stage's clock net, so that both stages
+# take the same clock edge and hold rests on the first stage's clock-to-output time. The first stage
+# samples another clock's data, so no timed path into its data input loses by the move.
+proc join_held_launches {prefix slack_max} {
+    set moved 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $slack_max] {
+        set endpoint [get_property $path endpoint]
+        set net [get_nets -quiet -of_objects $endpoint]
+        if {$net eq ""} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net eq "NULL" || ![$db_net isDoNotTouch]} continue
+        set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+        set capture [get_cells -quiet -of_objects $endpoint]
+        if {$launch eq "" || $capture eq ""} continue
+        if {![string match sg13g2_*df* [get_property $launch ref_name]]
+            || ![string match sg13g2_*df* [get_property $capture ref_name]]} continue
+        set launch_clock [get_pins -quiet -of_objects $launch -filter "is_clock"]
+        set capture_clock [get_pins -quiet -of_objects $capture -filter "is_clock"]
+        if {[llength $launch_clock] != 1 || [llength $capture_clock] != 1} continue
+        set launch_net [get_nets -of_objects $launch_clock]
+        set capture_net [get_nets -of_objects $capture_clock]
+        if {[get_full_name $launch_net] eq [get_full_name $capture_net]} continue
+        set iterm [sta::sta_to_db_pin $launch_clock]
+        $iterm disconnect
+        $iterm connect [sta::sta_to_db_net $capture_net]
+        puts "$prefix: [get_full_name $launch_clock] from [get_full_name $launch_net] to [get_full_name $capture_net]"
+        incr moved
+    }
+    puts "$prefix: $moved first stages moved to their second stage's clock net"
+}
+
 foreach step $::env(ECO_STEPS) {
     switch $step {
         detours - sramnets {
@@ -287,10 +321,15 @@ foreach step $::env(ECO_STEPS) {
             }
         }
         synchold {
-            # A first stage may take up to three chains in one round, each timed on the extraction read
-            # again: in run 067 the host beat FIFO's read-pointer synchronizer stood under leaves 0.47 ns
-            # apart at the fast corner, and one chain in each of two rounds left hold into the second stage
-            # at -0.094 ns.
+            # A first stage under another leaf than its second stage first moves to the second stage's
+            # leaf, and then takes up to three chains in one round, each timed on the extraction read again.
+            # In run 067 the host beat FIFO's read-pointer synchronizer stood under leaves 0.47 ns apart at
+            # the fast corner, and one chain in each of two rounds left hold into the second stage at
+            # -0.094 ns; in run 068 five chains met hold, and took that first stage's clock 0.519 ns from
+            # the mean of the host receive port registers at the slow corner, over the specification's
+            # 0.5 ns of port skew.
+            join_held_launches ${tag}_synchjoin $eco_hold_margin
+            read_round_parasitics
             for {set pass 1} {$pass <= 3} {incr pass} {
                 if {[dict size [held_launches $eco_hold_margin]] == 0} break
                 delay_held_launches ${tag}_synchold$pass $eco_hold_margin
