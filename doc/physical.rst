@@ -205,6 +205,31 @@ beside the channel mouths. Each fence is square and sized for 50% density
 particle track cannot upset two copies of a register. In the placement below
 the closest copies of a register are 64.3 um apart.
 
+Host credit registers
+---------------------
+
+The host credit counter's grant compares the transmitter's free build
+places, which come from the voted lanes through about 4.4 ns of logic at the
+slow corner, with the credits already promised, and its result feeds the
+``granted`` and ``outstanding`` registers. The compare sits between the link
+control and the host payload registers, south-west of the fill band. Left to
+the placer, ``granted[2..7]`` went 950 um west, beside the host serializer's
+compare with ``granted_sent``, and the grant crossed the core on 13 wire
+buffers (1.75 ns): the place stage missed setup there by 0.385 ns in run 061
+and by 0.916 ns in run 065, where the die is held at 2420 um.
+
+The floorplan therefore places the counter's 13 registers (``granted``,
+``outstanding``, ``take_holdoff``) four to a row on every second row from
+(1409.28, 1171.80) um, 20.16 um apart, and fixes them; global placement
+places the logic round them and then frees them, so that repair and
+legalization may move them. The serializer reads ``granted`` a cycle later,
+and the path out to it had 3.4 ns to spare in run 065. A region for the
+registers was tried first: global placement's timing-driven repair stopped
+on it (``RSZ-2008``, no wire step for a pin of a voted lane). With the
+registers fixed, run 067's place stage met setup with 0.218 ns to spare
+(led by the transmitter's build header) and its clock tree stage with
+0.244 ns.
+
 Power grid
 ----------
 
@@ -870,7 +895,7 @@ the ECO scripts, the thread count, the detour setting and the rounds up to
 it, and a round whose key is unchanged is not run again: rounds appended to
 ``ECO_ROUNDS`` start from the last one's database.
 
-The fifth round's ``sramnets`` step uses the same planner on the nets into
+The first round's ``sramnets`` step uses the same planner on the nets into
 and out of the SRAMs, whose pins allow 0.595 ns of slew and 64 fF: a net into
 an SRAM gets repeaters from 1,200 um of routed path (run 033: replay bank 3's
 ``A_DIN[39]`` read 0.64 ns at the end of 1.46 mm), and an SRAM output with
@@ -914,9 +939,10 @@ driver of receive bank 1 (46.8 uA) by 13 um, and then found none over.
 
 Release 1.0.1 ran eleven default rounds. Release 1.1 ran three
 (``ECO_ROUNDS`` in ``flow.mk``), since the stages before routing now reach
-the routed database within about 0.15 ns of setup closure; the flow now runs
-four, with a second round at the slow corner for the host credit path (run
-063). The route-timing
+the routed database within about 0.15 ns of setup closure. The flow now runs
+five, in this order: a second round at the slow corner follows the first,
+added for the host credit path (run 063), and a last one at the slow corner
+follows the fast rounds (run 068). The route-timing
 stage (``make route-timing``) times that database in every mode at the slow
 and fast corners on the same extraction as the rounds, before any of them.
 Each round fixes a class of violation that only the routed wires show:
@@ -928,17 +954,25 @@ functional mode, slow       sramnets, clockslew, sizeup, design,    the routes' 
                             skew, setup, hold                       routed clock latencies are not in any estimate;
                                                                     the SRAM data inputs' hold (about 1 ns at the
                                                                     slow corner) follows the routed SRAM clocks
+functional mode, slow       skew, setup, hold                       added when the host credit path into
+(second)                                                            ``u_host.granted`` crossed the core on about
+                                                                    950 um of routed wire (one skew step left it
+                                                                    at -0.18 ns in run 061); with the host credit
+                                                                    registers placed by the floorplan it entered
+                                                                    the rounds met in runs 068 and 069, and the
+                                                                    round added 3 hold buffers
 functional mode, fast       detours, rails, design, sizeup,         the clock nets' routed loads set the rail
                             synchold, hold                          currents; the SRAM inputs allow 0.38 ns of
                                                                     slew at the fast corner; fast hold follows
                                                                     the first round's repairs and the routed
                                                                     leaf clock wires
-functional mode, slow       skew, setup, hold                       the host credit path from the voted lanes into
-(second)                                                            ``u_host.granted`` crosses the core on about
-                                                                    950 um of routed wire; one skew step left it
-                                                                    at -0.18 ns in run 061, with 2.2 ns to spare
-                                                                    after those registers
 scan mode, fast             synchold, hold                          the shift paths' hold follows the same routes
+functional mode, slow       setup, hold                             the host receive data pins are the chains'
+(last)                                                              scan inputs, and the scan mode's hold buffers
+                                                                    between those pads and their capture registers
+                                                                    cost functional setup at the slow corner,
+                                                                    which the fast rounds do not load (-0.067 ns
+                                                                    after run 067's fourth round)
 =========================== ======================================= =============================================
 
 The first round sizes drivers up before electrical repair, so that it works
@@ -982,16 +1016,48 @@ the second placement, it placed none for the shift path into
 read -0.013 ns there. In a session on that round's database two delay cells
 took it to +0.071 ns. None of the release run's rounds left such a pin.
 
-The ``synchold`` step gives a synchronizer's first stage a later clock (two
-``sg13g2_buf_2`` at its clock pin, ``skew.tcl``) where hold into its second
-stage is under the round's margin. The net between the stages is dont_touch,
+The ``synchold`` step gives a synchronizer's first stage a later clock
+where hold into its second stage is under the round's margin: the second
+stage's clock net, or a chain of two ``sg13g2_buf_2`` at its clock pin
+(``skew.tcl``). The net between the stages is dont_touch,
 so hold repair cannot buffer it, and its hold margin rests on the clock tree
 alone: in run 049's rounds the two stages of the host beat FIFO's
 read-pointer synchronizer sat under leaf buffers 0.18 ns apart at the fast
 corner, and hold into the second stage ended at +0.038 ns. The first stage
 samples another clock's data, so no timed path into its data input loses by
 the later clock; the shift path into its scan input is repaired for hold
-after the step like any other.
+after the step like any other. In run 067 the same synchronizer's stages,
+13 um apart, stood under leaves of the host receive clock 0.47 ns apart at
+the fast corner, and one chain in each fast round left hold into the second
+stage at -0.094 ns. With up to three chains a round (run 068) five chains
+met hold, but took that first stage's clock 0.519 ns from the mean of the
+host receive port registers at the slow corner, over the specification's
+0.5 ns of port skew. The step therefore first moves a first stage whose
+clock pin is on another net than its second stage's onto the second
+stage's clock net, so that both take the same edge, and then puts chains,
+up to three in one round, each timed on the extraction read again, only
+where hold is still under the margin. In run 069 the move met hold with no
+chain, but the leaf then drove 10 clock pins, over the fanout limit of 8,
+which the sign-off's electrical check failed: the step does not yet keep a
+leaf within that limit (a copy of the leaf buffer for the moved stages
+would). Both misses come from the host receive clock tree, whose branch to
+the host beat FIFO runs from the root south of receive bank 1 east, north
+and back west round the bank.
+
+In the scan mode ``core_clk`` reaches the host receive capture registers
+through the host receive clock mux, about 1 ns later than ``host_rx_clk``
+does in the functional mode (1.913 against 0.920 ns at the fast corner in
+run 067), and the host receive data pins are the chains' scan inputs. The
+scan round's hold repair therefore puts delay cells between those pads and
+their registers, up to nine ``sg13g2_dlygate4sd3_1`` on ``host_rx_data[3]``,
+and the functional input budget (7.5 ns of the 15 ns period) then missed
+setup at the slow corner by 0.067 ns in run 067, with 0.538 ns of scan hold
+to spare. The last round's setup repair sizes such cells up. The same path
+of ``core_clk`` through the host receive tree puts the registers under
+that tree's late branch far from the mean of the scan mode's port
+registers: in run 069 the beat FIFO's ``memory[12][2]``, a chain's first
+register, got its clock 1.561 ns after that mean at the slow corner, over
+the specification's 1.5 ns, and the sign-off's clocks check failed.
 
 GDS
 ---

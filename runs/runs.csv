@@ -59,3 +59,6 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 064,2026-12-24,"76a2f15 from a clean clone, make signoff NUM_THREADS=8",global route (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"20:04; ended at 20:45 in its global-route stage by a pkill meant for run 063's sign-off, resumed in the same clone, stopped at 21:45 in the route stage once run 063's die was seen (the same 2421 um die)"
 066,2026-12-24,"2697cdb, second placement: make final NUM_THREADS=4 GPL_DENSITY=0.62 in a clone of its own",global placement (stopped),n/a,n/a,n/a,n/a,n/a,n/a,"21:45; stopped at 21:52 in global placement to leave the cores to run 065"
 065,2026-12-24,"2697cdb from a clean clone, updated to a26bf55 before the final stage, make gds NUM_THREADS=8",ECO round 2 (stopped by RSZ-0074),-0.976,n/a,-0.413,0,n/a,n/a,"21:45 to 23:10; die 2420 um, L 2,506,202 um2 at 52.1%; floorplan check 11 of 11; place -0.916 on u_host.granted[7]; cts -0.616; overflow 0/0; routed before ECO setup -0.976 (6 granted endpoints), hold -0.413 fast (receive bank 1 BIST address); ECO round 1: skew 3 passes (6, 6, 3 pins), setup -0.334, 34 hold buffers; round 2 entered -0.330, no skew candidate, setup repair stopped with RSZ-0074 (net _06225_); no GDS or sign-off"
+067,2026-12-25,"7b04ee1 + the host credit registers fixed by the floorplan (committed as e7a5aba), run 065's netlist, make place then make gds NUM_THREADS=8",ECO round 5 (stopped),-0.067,-0.125,-0.094,0,0,n/a,"00:04 to 01:28; a first floorplan with an inclusive region for the 13 registers stopped global placement (RSZ-2008); floorplan check 11 of 11; place +0.218 (run 065: -0.916); cts +0.244, hold -0.083 fast; overflow 0/0; 0 route violations; routed before ECO setup +0.300, hold -0.384 slow and -0.273 fast (host beat FIFO read-pointer synchronizer); after four ECO rounds setup -0.067 slow on host_rx_data[3] behind nine delay cells of the scan hold, hold -0.094 fast at the synchronizer (one chain a fast round); round 5 (slow setup) read +0.263 and was stopped for the synchold change"
+068,2026-12-25,"fb63842 in run 067's clone (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.210,0,0.059,0,0,942251,"01:29 to 02:11; round 3 three synchronizer chains on two pins, 182 hold buffers; round 4 two more chains on one pin, 26 hold buffers; round 5 entered -0.114, three cells sized up, +0.215; sign-off (by hand with --record, 02:16 to 02:54) FAIL, 27 passed, failed clocks (port skew 0.519 ns > 0.5 at host_rx_clk slow, 1.632 > 1.5 in scan, at the synchronizer's first stage under five chains), open routing (tool row): slack 60 of 60 (+0.210425/+0.059206), power 111.89 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks: electromigration 0.795, utilization 52.1%, lane spacing 68.0 um; led to 1b81ac5; its recorded figures not kept"
+069,2026-12-25,"1b81ac5 in a copy of run 067's build folder (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.255,0,0.061,0,0,941940,"03:04 to 03:47; round 3 synchold moved stage1[2] and stage1[4] onto their second stages' leaf (no chain), 1 hold buffer; round 4 hold -0.424 on the first stages' data inputs in the scan mode, repaired to +0.066, one delay cell; round 5 entered -0.070, three cells sized up, +0.259; 0 route violations after each round; sign-off (by hand with --record, 03:47 to 04:30) FAIL, 26 passed, failed clocks (scan port skew 1.561 ns > 1.5 at the beat FIFO's memory[12][2], a chain's first register under the host receive tree's late branch) and electrical (that leaf drives 10 clock pins, at most 8; 9 items), open routing (tool row): slack 60 of 60 (+0.254564/+0.060854), clock slew 147.6 ps, power 111.85 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks in runs/067-host-credit-placement.rst; its recorded figures not kept"

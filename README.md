@@ -10,25 +10,35 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 058: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 069, main's last layout: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
-**Main is ahead of release 1.1 and has no layout of record.** Commit
+**Main is ahead of release 1.1, and its layout is not signed off.** Commit
 24772a3 mends three faults of the replay controller (RTL freeze, below), and
-the link layer bench tests each. Laid out with release 1.1's flow, that RTL
-missed setup on the host credit path (run 061), and with a second slow ECO
-round (76a2f15) it passed every sign-off check but the die area goal (run 063:
-`SIGNOFF FAIL`, 27 passed; failed: goals; open: routing; slack 60 of 60 at
-+0.226 ns setup and +0.071 ns hold, DRC and LVS clean, power 112.24 mW, drop
-0.582% and 0.509%, every own check passing, electromigration 0.654). Its die
-was 2421 um (5,861,241 um2, at most 5,856,400), since the added cells grew
-the L at 52%. The floorplan now holds the die at 2420 um (2697cdb) and the
-ECO skew step takes up to three chains a round (a26bf55). Run 065, with
-both, did not close: on the held die its routed database missed setup by
-0.976 ns on the same path, three skew chains and setup repair in the first
-round left -0.330 ns, and the second round's setup repair stopped the flow
-(`RSZ-0074`, no tree from the global routes for one net).
-No layout of main has been signed off, so `runs/signoff.csv` still holds
-release 1.1's figures; `runs/061-replay-mends-layout.rst` gives the runs.
+the link layer bench tests each. The last layout of main, run 069 (commit
+1b81ac5, on run 067's routed database), fails the sign-off:
+`SIGNOFF FAIL`, 26 passed; failed: electrical and clocks; open: routing
+(the `tool:` row). Slack passes 60 of 60 (setup +0.255 ns at the slow corner,
+hold +0.061 ns), and DRC, LVS, IR drop, power, equivalence, gate-level
+simulation, the bench and the goals pass, with the die at 2420 um. What
+fails is the host receive clock tree, whose branch to the host beat FIFO
+doubles back round receive bank 1:
+
+* electrical: the `synchold` ECO step moved the first stages of that FIFO's
+  read-pointer synchronizer onto their second stages' leaf, which then
+  drives 10 clock pins (at most 8), in every mode and corner (9 items);
+* clocks: in the scan mode the FIFO register `memory[12][2]`, a chain's
+  first register, gets `core_clk` 1.561 ns after the mean of the port
+  registers (at most 1.5) at the slow corner.
+
+Run 068, the same routed database with five delay chains on those first
+stages instead, failed only `clocks` (port skew 0.519 ns against 0.5 in the
+functional mode, 1.632 ns against 1.5 in the scan mode). The host credit
+path, which kept runs 061 to 065 from closing, now meets setup from the
+place stage on (+0.218 ns), since the floorplan places its registers
+(e7a5aba). `runs/067-host-credit-placement.rst` gives runs 067 to 069, and
+`runs/061-replay-mends-layout.rst` and `runs/065-held-die.rst` the runs
+before. No layout of main has been signed off, so `runs/signoff.csv` still
+holds release 1.1's figures.
 
 **Release 1.1 is the latest release, and it is not signed off.** Its
 release commit is 038c936. Run 058, its release run, cloned the repository
@@ -157,27 +167,36 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
 
 ## How the flow of main differs from release 1.1
 
-* A second ECO round at the slow corner (skew, setup, hold) after the first,
-  for the host credit path into `u_host.granted`, which crosses the core
-  (runs 061 and 063).
 * The floorplan holds the die at the specification's 2420 um: cells added
   since the freeze raise the utilization over the freeze's L (52.1%) rather
   than the die (run 063's 2421 um die failed the die area goal).
+* The floorplan places the host credit counter's 13 registers beside the
+  grant compare and fixes them until global placement has placed the logic
+  round them. Left to the placer, `u_host.granted[2..7]` went 950 um from
+  the grant, beside the host serializer, and the place stage missed setup
+  by 0.39 to 0.92 ns (runs 061 and 065); with the registers placed it met
+  setup with 0.218 ns to spare (run 067).
+* Five ECO rounds: a second round at the slow corner (skew, setup, hold)
+  follows the first, added for the host credit path (runs 061 and 063), and
+  a last one at the slow corner (setup, hold) follows the fast rounds. The
+  host receive data pins are the chains' scan inputs, and the scan mode's
+  hold buffers between those pads and their registers cost functional setup
+  at the slow corner (-0.067 ns after run 067's fourth round).
 * The ECO rounds' skew step puts up to three delay chains on a register in
-  one round, each timed again, while its outputs keep 1 ns to spare: on the
-  held die run 065's place stage missed setup by 0.92 ns on the same host
-  credit path (0.39 ns in run 061).
-
-Run 065 took the last two changes together and stopped in its second ECO
-round, short of setup on that path (`runs/065-held-die.rst`).
+  one round, each timed again, while its outputs keep 1 ns to spare. The
+  `synchold` step first moves a synchronizer's first stage onto its second
+  stage's clock net where the two stand under different leaves, and then
+  chains, up to three a round, only where hold is still short (runs 067 and
+  068).
 
 No script or patch of release 1.1's layout lies outside the flow: its ECO
 rounds are flow stages, and they ran again on the new layout.
 
 ## Pictures
 
-The picture is the routed GDS of run 058, release 1.1's release run, drawn
-by `flow/scripts/layout_picture.py`. No signal crosses an SRAM. Its
+The picture is the routed GDS of run 069, main's last layout, which is not
+signed off (above), drawn by `flow/scripts/layout_picture.py`; release
+1.1's is in the history at its release commit. No signal crosses an SRAM. Its
 first global route, shared with run 030, is in `doc/orizaba_congestion.png`
 (`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
 each core rail over the peak workload window, fed from the ten core pads, is in
@@ -259,14 +278,19 @@ sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
 ## Open items
 
 Main's layout is open: the mended RTL of 24772a3 has no layout that passes
-every sign-off check apart from the `tool:` row. Run 063's layout failed the
-die area goal; the floorplan and ECO changes made for it (2697cdb, a26bf55)
-are in main, and run 065, which has both, stopped in its second ECO round
-at -0.330 ns on the host credit path (`runs/065-held-die.rst`). Closing it
-needs that path placed short, not more skew: its registers had no spare
-left for a further chain.
+every sign-off check apart from the `tool:` row. Run 069 fails the
+electrical and clocks checks on the host receive clock tree (above). The
+next step is that tree: its root stands south of receive bank 1 and its
+branch to the host beat FIFO runs east, north and back west round the bank
+(clock buffers at (1035, 975), (1006, 1259) and (817, 975) um for sinks near
+(500, 1560) um), which puts the FIFO's two synchronizer stages 0.47 ns apart
+at the fast corner and its registers late in the scan mode. The
+`synchold` step must also keep a leaf within the fanout limit when it moves
+a first stage, for example by giving it a copy of the leaf buffer. These
+failures are not in `signoff/pending`, which lists the `tool:` row alone:
+they are faults of the layout, to be mended.
 
-`signoff/pending` lists every check that does not pass with its figure and
+`signoff/pending` lists the checks that stay open with their figure and
 cause, the sign-off's own checks under the tool's keys and ours under keys
 without a colon. It now holds one row:
 
@@ -275,19 +299,28 @@ without a colon. It now holds one row:
   TopMetal2. The rule therefore finds 47 nets above Metal5 on any layout of
   this chip, and cannot serve a chip whose ports are bond pads. The row stays
   as a `tool:` row in `signoff/pending` (tried again with signoff 1.6d on runs
-  028 to 044, 055, 058 and 063), and our own check `routing_layers`, which reads the routed DEF
+  028 to 044, 055, 058, 063, 068 and 069), and our own check `routing_layers`, which reads the routed DEF
   and counts every signal wire and via, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
 
-* The host credit path from the voted lanes into `u_host.granted` crosses
-  the core, and the mended RTL's placements missed setup on it by 0.39 to
-  0.92 ns at the place stage (runs 061, 062 and 065). The flow closes it by
-  clocking those registers later (four delay chains, about 1.3 ns, in run
-  063), not by placing the path's logic together: no region, guide or RTL
-  change keeps it short. Run 061's routed database missed hold by 0.129 ns
-  before the ECO rounds, so release 1.1's "hold met before ECO" does not hold
-  for the mended RTL.
+* The host credit registers stand where the floorplan puts them, a corner
+  given in microns (1409.28, 1171.80 um) from the place of the grant
+  compare in run 065's placement. No check judges that place: a floorplan or
+  RTL change that moves the link control or the host payload registers needs
+  it chosen again. A region for those registers, the usual way, stopped
+  global placement's timing-driven repair (`RSZ-2008`), so they are fixed
+  until global placement has placed the logic round them.
+* The routed database misses hold before the ECO rounds at the host beat
+  FIFO's read-pointer synchronizer, whose two stages the host receive clock
+  tree reaches 0.47 ns apart at the fast corner (-0.384 ns at the slow
+  corner, -0.273 ns at the fast corner in run 067), so release 1.1's "hold
+  met before ECO" does not hold for main. The ECO rounds mend it; the clock
+  tree stage does not.
+* The last ECO round repairs setup at the slow corner without the fast
+  corner loaded, so hold after it is judged by the sign-off alone. The
+  scan mode's hold buffers on the host receive inputs leave the functional
+  setup of those inputs to that round.
 
 * The overflow of the channel between replay banks 2 and 3 went with a
   lower Metal3 derating in global routing (0.3 instead of 0.5), not by
