@@ -192,7 +192,7 @@ bound in the ``synchold`` move.
 Not run
 -------
 
-* CI was not run on the commits of runs 067 to 069 before this record;
-  ``make floorplan-check`` (run 067) covers the floorplan change's part of
-  CI's flow lane.
+* CI was not run on the commits of runs 067 to 069 one by one. It ran once
+  on 7ad7e08, the commit of this record (run 070: ``.ci/run`` in a clean
+  clone with an empty HOME, 5:55, all nine steps passing).
 * No second placement was run for main's layout.

@@ -62,3 +62,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 067,2026-12-25,"7b04ee1 + the host credit registers fixed by the floorplan (committed as e7a5aba), run 065's netlist, make place then make gds NUM_THREADS=8",ECO round 5 (stopped),-0.067,-0.125,-0.094,0,0,n/a,"00:04 to 01:28; a first floorplan with an inclusive region for the 13 registers stopped global placement (RSZ-2008); floorplan check 11 of 11; place +0.218 (run 065: -0.916); cts +0.244, hold -0.083 fast; overflow 0/0; 0 route violations; routed before ECO setup +0.300, hold -0.384 slow and -0.273 fast (host beat FIFO read-pointer synchronizer); after four ECO rounds setup -0.067 slow on host_rx_data[3] behind nine delay cells of the scan hold, hold -0.094 fast at the synchronizer (one chain a fast round); round 5 (slow setup) read +0.263 and was stopped for the synchold change"
 068,2026-12-25,"fb63842 in run 067's clone (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.210,0,0.059,0,0,942251,"01:29 to 02:11; round 3 three synchronizer chains on two pins, 182 hold buffers; round 4 two more chains on one pin, 26 hold buffers; round 5 entered -0.114, three cells sized up, +0.215; sign-off (by hand with --record, 02:16 to 02:54) FAIL, 27 passed, failed clocks (port skew 0.519 ns > 0.5 at host_rx_clk slow, 1.632 > 1.5 in scan, at the synchronizer's first stage under five chains), open routing (tool row): slack 60 of 60 (+0.210425/+0.059206), power 111.89 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks: electromigration 0.795, utilization 52.1%, lane spacing 68.0 um; led to 1b81ac5; its recorded figures not kept"
 069,2026-12-25,"1b81ac5 in a copy of run 067's build folder (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.255,0,0.061,0,0,941940,"03:04 to 03:47; round 3 synchold moved stage1[2] and stage1[4] onto their second stages' leaf (no chain), 1 hold buffer; round 4 hold -0.424 on the first stages' data inputs in the scan mode, repaired to +0.066, one delay cell; round 5 entered -0.070, three cells sized up, +0.259; 0 route violations after each round; sign-off (by hand with --record, 03:47 to 04:30) FAIL, 26 passed, failed clocks (scan port skew 1.561 ns > 1.5 at the beat FIFO's memory[12][2], a chain's first register under the host receive tree's late branch) and electrical (that leaf drives 10 clock pins, at most 8; 9 items), open routing (tool row): slack 60 of 60 (+0.254564/+0.060854), clock slew 147.6 ps, power 111.85 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks in runs/067-host-credit-placement.rst; its recorded figures not kept"
+070,2026-12-25,"7ad7e08 in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"04:37 to 04:43, 5:55, 9 of 9 steps passing (ci-signoff 5:55, gpl-scan 3:13, early 0:38, floorplan check 0:05), alone on the machine"

@@ -273,7 +273,10 @@ commit d2db6a7 with all nine steps passing, beside two flow runs at 8 and 4
 threads (run 057, load average up to 22 on 15 cores). The flow lane, whose
 global placement is timing-driven, set that time (gpl-scan 7:19), and the
 sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
-052), and on 870b154, alone on the machine, 9:11 (run 043).
+052), and on 870b154, alone on the machine, 9:11 (run 043). On 7ad7e08, with
+the floorplan that places the host credit registers, a clean clone with an
+empty HOME took 5:55 with all nine steps passing, alone on the machine (run
+070).
 
 ## Open items
 
