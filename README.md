@@ -19,7 +19,8 @@ the link layer bench tests each. The last layout of main, run 069 (commit
 `SIGNOFF FAIL`, 26 passed; failed: electrical and clocks; open: routing
 (the `tool:` row). Slack passes 60 of 60 (setup +0.255 ns at the slow corner,
 hold +0.061 ns), and DRC, LVS, IR drop, power, equivalence, gate-level
-simulation, the bench and the goals pass, with the die at 2420 um. What
+simulation, the bench and the goals pass, with the die at 2420 um, and
+every one of our own checks passes (electromigration 0.795 of its limit). What
 fails is the host receive clock tree, whose branch to the host beat FIFO
 doubles back round receive bank 1:
 
