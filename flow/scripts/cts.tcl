@@ -8,6 +8,44 @@ set reports $build/cts
 read_constraints func
 check_constraints func
 
+# RECEIVE LOCKUP LATCHES, AHEAD OF THE TREE
+# A lockup latch launched from a receive domain is a sink of that domain's clock net, but the scan stage
+# puts it beside the flop that it feeds, anywhere on the die. In run 069 seven such latches, as far off
+# as (1308, 378) um, widened the host receive tree's sink region from the capture cluster by its pads to
+# (382, 380)-(1309, 1677) um. The tree builder put that tree's root and the host test clock mux south
+# of receive bank 1, 1,376 um of wire from the average sink, and one branch ran round the bank: the two
+# stages of the host beat FIFO's read-pointer synchronizer were clocked 0.47 ns apart at the fast corner,
+# and in the scan mode the FIFO's chain heads came 1.56 ns after the core registers' mean (1.5 allowed).
+# Such a latch moves beside its launching flop before the tree is built, with its reset tie cell, so that
+# the tree sees only the receive cluster; the step after the tree hangs it on a leaf.
+set block [ord::get_db_block]
+proc launching_flop {inst} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        if {[$source findITerm CLK] ne "NULL"} { return $source }
+        if {![string match sg13g2_buf* [[$source getMaster] getName]]} { return "" }
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+set early_latches 0
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
+    set flop [launching_flop $latch]
+    stop_if {$flop eq ""} "no launching flop found for [$latch getName]"
+    if {![string match *_rx_clock [[[$flop findITerm CLK] getNet] getName]]} continue
+    set flop_box [$flop getBBox]
+    $latch setLocation [$flop_box xMin] [$flop_box yMin]
+    set tie [$block findInst [$latch getName]_tie]
+    stop_if {$tie eq "NULL"} "no reset tie cell for [$latch getName]"
+    $tie setLocation [$flop_box xMin] [$flop_box yMin]
+    incr early_latches
+}
+puts "$early_latches lockup latches of receive domains moved beside their launching flops"
+
 # CLOCK TREE
 # The plan, by root:
 #   core_clk pad      every core flop, the six SRAMs (A_CLK and A_BIST_CLK), both dividers, and the
@@ -27,7 +65,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # The tree builder can hang a register on a branch buffer far from it: a replay read register was driven
 # from 770 um away and saw 1.7 ns of clock slew once routed. A register more than 200 um from its clock
 # driver moves to the nearest clock net of its own tree that has fewer than eight sinks.
-set block [ord::get_db_block]
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -169,24 +206,12 @@ puts [format "core_clk trunk: pad at (%.0f, %.0f) um, buffers at (%.0f, %.0f) an
 # stands beside the flop that it feeds. The tree builder hangs such latches on inner nets of the receive
 # trees, far from the receive registers' leaves: in run 025 four of them sat behind a repair buffer 800 um
 # away with 290 ps of clock slew, where 150 are allowed. Each latch takes the nearest leaf, with room, of
-# its launching flop's tree. A latch launched from a receive tree first moves beside its launching flop,
-# since that tree's leaves lie by the receive pads; its output then carries the shift data to the flop
-# that it feeds, a path between asynchronous clocks in the functional mode. A latch launched from the
-# core tree stays beside the flop that it feeds: moved beside the launching flop, the latches ahead of
-# the transmit port registers left a half-cycle path from the latch into the port register's scan input,
-# which missed setup by 1.26 ns on global routes in run 027.
-proc launching_flop {inst} {
-    set net [[$inst findITerm D] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
-        set source [$driver getInst]
-        if {[$source findITerm CLK] ne "NULL"} { return $source }
-        if {![string match sg13g2_buf* [[$source getMaster] getName]]} { return "" }
-        set net [[$source findITerm A] getNet]
-    }
-    return ""
-}
+# its launching flop's tree. A latch launched from a receive tree stands beside its launching flop since
+# the step ahead of the tree, as that tree's leaves lie by the receive pads; its output carries the
+# shift data to the flop that it feeds, a path between asynchronous clocks in the functional mode. A
+# latch launched from the core tree stays beside the flop that it feeds: moved beside the launching
+# flop, the latches ahead of the transmit port registers left a half-cycle path from the latch into the
+# port register's scan input, which missed setup by 1.26 ns on global routes in run 027.
 set moved_latches 0
 foreach latch [$block getInsts] {
     if {![string match scan_lockup_* [$latch getName]] || [[$latch getMaster] getName] ne "sg13g2_dllrq_1"} continue
@@ -195,13 +220,6 @@ foreach latch [$block getInsts] {
     set clock_net [[$flop findITerm CLK] getNet]
     stop_if {![regexp {^clknet_(?:leaf_)?[\d_]+_(.*)$} [$clock_net getName] -> tree]} \
         "[$flop getName], which launches into [$latch getName], is on [$clock_net getName], not a tree's net"
-    if {[string match *_rx_clock $tree]} {
-        set flop_box [$flop getBBox]
-        $latch setLocation [$flop_box xMin] [$flop_box yMin]
-        set tie [$block findInst [$latch getName]_tie]
-        stop_if {$tie eq "NULL"} "no reset tie cell for [$latch getName]"
-        $tie setLocation [$flop_box xMin] [$flop_box yMin]
-    }
     lassign [centre $latch] sink_x sink_y
     lassign [nearest_leaf $tree $sink_x $sink_y] best best_distance
     stop_if {$best eq ""} "no leaf of $tree has room for [$latch getName]"

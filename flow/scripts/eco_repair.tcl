@@ -249,7 +249,10 @@ proc attach_antenna_diodes {detached} {
 # A synchronizer's first stage whose hold into its second stage is under the margin, and whose clock pin
 # is on another net than the second stage's, moves to the second stage's clock net, so that both stages
 # take the same clock edge and hold rests on the first stage's clock-to-output time. The first stage
-# samples another clock's data, so no timed path into its data input loses by the move.
+# samples another clock's data, so no timed path into its data input loses by the move. A net that
+# already has eight loads, the kit's fanout limit, takes no more: in run 069 two moves gave a leaf ten,
+# and the sign-off's electrical check failed on it. Such a first stage keeps its leaf and gets the
+# delay chain of the synchold step instead.
 proc join_held_launches {prefix slack_max} {
     set moved 0
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
@@ -270,9 +273,16 @@ proc join_held_launches {prefix slack_max} {
         set launch_net [get_nets -of_objects $launch_clock]
         set capture_net [get_nets -of_objects $capture_clock]
         if {[get_full_name $launch_net] eq [get_full_name $capture_net]} continue
+        set db_capture_net [sta::sta_to_db_net $capture_net]
+        set loads [expr {[llength [$db_capture_net getITerms]] - 1}]
+        if {$loads >= 8} {
+            puts "$prefix: [get_full_name $launch_clock] stays on [get_full_name $launch_net]:\
+                [get_full_name $capture_net] has $loads loads"
+            continue
+        }
         set iterm [sta::sta_to_db_pin $launch_clock]
         $iterm disconnect
-        $iterm connect [sta::sta_to_db_net $capture_net]
+        $iterm connect $db_capture_net
         puts "$prefix: [get_full_name $launch_clock] from [get_full_name $launch_net] to [get_full_name $capture_net]"
         incr moved
     }
