@@ -19,6 +19,10 @@ check_constraints func
 # Such a latch moves beside its launching flop before the tree is built, with its reset tie cell, so that
 # the tree sees only the receive cluster; the step after the tree hangs it on a leaf.
 set block [ord::get_db_block]
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc launching_flop {inst} {
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -61,14 +65,65 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# WIDE CLOCK DRIVERS
+# The tree builder buffers a tree's levels only every 200 um, so a tree whose sinks lie close together
+# gets a root that drives every branch: in run 071 the link receive tree's sinks, in 240 x 90 um, gave its
+# root 16 loads (at most 8), which the sign-off's electrical check failed in every mode and corner. A
+# tree's driver with more than eight loads keeps at most eight: its loads are split, in order along the
+# longer side of their box, into the fewest groups of eight or less, and each group gets a buffer of the
+# driver's own cell at the group's centre, so that every group is one buffer deeper. A group's net and
+# buffer take the driver net's index and tree with the group's number between them.
+set split_drivers 0
+foreach net [$block getNets] {
+    if {![regexp {^clknet_((?:leaf_)?[\d_]+)_(.*)$} [$net getName] -> index tree]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} { lappend loads $term }
+    }
+    if {[llength $loads] <= 8} continue
+    stop_if {[llength $loads] > 64} "[$net getName] has [llength $loads] loads, more than two levels of eight"
+    set xs [lmap term $loads {lindex [centre [$term getInst]] 0}]
+    set ys [lmap term $loads {lindex [centre [$term getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index 1 [lmap term $loads {list $term [lindex [centre [$term getInst]] $axis]}]]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set master [[$driver getInst] getMaster]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $loads] / $groups}]
+        set last [expr {($group + 1) * [llength $loads] / $groups - 1}]
+        set members [lmap pair [lrange $ordered $first $last] {lindex $pair 0}]
+        set name clknet_${index}_${group}_$tree
+        stop_if {[$block findNet $name] ne "NULL"} "a net named $name is already there"
+        set buffer [odb::dbInst_create $block $master clkbuf_${index}_${group}_$tree]
+        set group_net [odb::dbNet_create $block $name]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        set sum_x 0
+        set sum_y 0
+        foreach term $members {
+            lassign [centre [$term getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            $term disconnect
+            $term connect $group_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "[$net getName]: [llength $loads] loads split over $groups buffers of [$master getName]"
+    incr split_drivers
+}
+puts "$split_drivers clock drivers split to eight loads or less"
+global_connect
+
 # STRAY CLOCK SINKS
 # The tree builder can hang a register on a branch buffer far from it: a replay read register was driven
 # from 770 um away and saw 1.7 ns of clock slew once routed. A register more than 200 um from its clock
 # driver moves to the nearest clock net of its own tree that has fewer than eight sinks.
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set leaves {}
 foreach net [$block getNets] {
     if {[regexp {^clknet_(?:leaf_)?[\d_]+_(.*)$} [$net getName] -> tree]} {
