@@ -264,7 +264,7 @@ proc join_held_launches {prefix slack_max} {
         if {$db_net eq "NULL" || ![$db_net isDoNotTouch]} continue
         set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
         set capture [get_cells -quiet -of_objects $endpoint]
-        if {$launch eq "" || $capture eq ""} continue
+        if {[llength $launch] != 1 || [llength $capture] != 1} continue
         if {![string match sg13g2_*df* [get_property $launch ref_name]]
             || ![string match sg13g2_*df* [get_property $capture ref_name]]} continue
         set launch_clock [get_pins -quiet -of_objects $launch -filter "is_clock"]

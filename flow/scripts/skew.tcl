@@ -17,8 +17,10 @@ proc failing_captures {slack_max} {
     set endpoints [lmap path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $slack_max] { get_full_name [get_property $path endpoint] }]
     foreach name $endpoints {
+        # An output port under the slack is no register: the timer then gives no cell or, as for alarm on
+        # run 072's routed database, two, which stopped the step.
         set inst [get_cells -quiet -of_objects [sta::find_pin $name]]
-        if {$inst eq "" || ![string match sg13g2_* [get_property $inst ref_name]]} continue
+        if {[llength $inst] != 1 || ![string match sg13g2_* [get_property $inst ref_name]]} continue
         set clock_pins [get_pins -quiet -of_objects $inst -filter "is_clock"]
         if {[llength $clock_pins] != 1} continue
         set out [find_timing_paths -path_delay max -from $inst -group_path_count 1 -endpoint_path_count 1]
@@ -65,7 +67,7 @@ proc held_launches {slack_max} {
         set db_net [sta::sta_to_db_net $net]
         if {$db_net eq "NULL" || ![$db_net isDoNotTouch]} continue
         set inst [get_cells -quiet -of_objects [get_property $path startpoint]]
-        if {$inst eq "" || ![string match sg13g2_*df* [get_property $inst ref_name]]} continue
+        if {[llength $inst] != 1 || ![string match sg13g2_*df* [get_property $inst ref_name]]} continue
         set clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock"]
         if {[llength $clock_pin] != 1 || [get_full_name $clock_pin] in $pins} continue
         lappend pins [get_full_name $clock_pin]
