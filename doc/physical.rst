@@ -654,6 +654,15 @@ than placement had estimated.
 
 Repairs follow the tree builder.
 
+* The builder buffers a tree's levels only every 200 um, so a tree whose
+  sinks lie close together gets a root that drives every branch: in run 071
+  the link receive tree's sinks, in 240 x 90 um, gave its root 16 loads,
+  over the kit's fanout limit of 8, and the sign-off's electrical check
+  failed in every mode and corner. A tree driver with more than eight loads
+  now keeps at most eight: its loads are split, in order along the longer
+  side of their box, into the fewest groups of eight or less, each behind a
+  buffer of the driver's own cell at the group's centre (run 072: the link
+  receive root, two ``sg13g2_buf_16``).
 * The ``core_clk`` pad drove the wire to both root buffers alone: in run 029
   580 fF (512 fF allowed) with 1.64 ns of slew at the slow corner (1.2 ns
   allowed), and 1.21 ns through the register tree's root buffer. The pad
@@ -681,13 +690,37 @@ Repairs follow the tree builder.
 * Each lockup latch takes the nearest leaf, with room, of the tree that
   clocks its launching flop. The builder had hung four of them on a repair
   buffer 800 um away (290 ps of clock slew in run 025, where 150 ps are
-  allowed). A latch launched from a receive tree first moves beside its
-  launching flop, since that tree's leaves lie by the receive pads; its
-  output then runs to the core flop that it feeds, between clocks that are
-  asynchronous in the functional mode. A latch launched from the core tree
-  stays beside the flop that it feeds: moved, the latches ahead of the
-  transmit port registers gave a half-cycle path into the port registers'
-  scan inputs (-1.26 ns on global routes in run 027).
+  allowed). A latch launched from a receive tree moves beside its launching
+  flop before the tree is built, since that tree's leaves lie by the
+  receive pads; its output then runs to the core flop that it feeds, between
+  clocks that are asynchronous in the functional mode. A latch launched from
+  the core tree stays beside the flop that it feeds: moved, the latches
+  ahead of the transmit port registers gave a half-cycle path into the port
+  registers' scan inputs (-1.26 ns on global routes in run 027).
+
+The receive latches move ahead of the tree because the builder takes each
+tree's sinks as they stand and places the tree's root within their region;
+in runs 069 and 071 the test clock mux that drives a receive tree stood
+beside its root after the stage. Until run 069 the latches moved
+after the tree, and seven latches launched from the host receive domain,
+beside the core flops that they feed as far off as (1308, 378) um, widened
+that tree's sink region from the capture cluster by its pads to
+(382, 380)-(1309, 1677) um. The root and the mux stood south of receive
+bank 1 at (846, 975) um, the average sink had 1,376 um of clock wire, and
+one branch ran east, north and back west round the bank to sinks near
+(500, 1560) um. The two stages of the host beat FIFO's read-pointer
+synchronizer were clocked 0.47 ns apart at the fast corner, and in the scan
+mode a beat FIFO chain head came 1.561 ns after the mean of the port
+registers (run 069). With the latches moved first (run 071), the host
+receive root and mux stand in the cluster at (450, 1474) um, the average
+sink has 202 um of clock wire, the tree is three levels deep under a root
+with eight branches, and the host port registers' clocks arrive 1.112 to
+1.147 ns after the pad at the slow corner on placement parasitics (the
+latest at 2.358 ns in run 067). The link receive tree's average sink wire
+went from 1,102 to 119 um, and its latest port register from 1.794 to
+1.152 ns. Each receive
+mux's core-clock tap then runs further, 462 um (host) and 591 um (link)
+from its second-level buffer of the register tree.
 
 Each voted copy register drives the voters of all three lanes, whose fences
 stand 49 um apart, so a copy's output runs up to 400 um to the farthest lane.
@@ -1038,11 +1071,13 @@ stage's clock net, so that both take the same edge, and then puts chains,
 up to three in one round, each timed on the extraction read again, only
 where hold is still under the margin. In run 069 the move met hold with no
 chain, but the leaf then drove 10 clock pins, over the fanout limit of 8,
-which the sign-off's electrical check failed: the step does not yet keep a
-leaf within that limit (a copy of the leaf buffer for the moved stages
-would). Both misses come from the host receive clock tree, whose branch to
-the host beat FIFO runs from the root south of receive bank 1 east, north
-and back west round the bank.
+which the sign-off's electrical check failed, so the step now moves no first
+stage onto a net that already has eight loads, and such a stage gets chains
+instead. Both misses came from the host receive clock tree's branch round
+receive bank 1, which the clock tree stage no longer builds (Clock tree,
+above): on run 071's routed database hold into the second stages was
++0.16 ns at the fast corner before any round, and the step moved nothing and
+put no chain.
 
 In the scan mode ``core_clk`` reaches the host receive capture registers
 through the host receive clock mux, about 1 ns later than ``host_rx_clk``
@@ -1057,7 +1092,8 @@ of ``core_clk`` through the host receive tree puts the registers under
 that tree's late branch far from the mean of the scan mode's port
 registers: in run 069 the beat FIFO's ``memory[12][2]``, a chain's first
 register, got its clock 1.561 ns after that mean at the slow corner, over
-the specification's 1.5 ns, and the sign-off's clocks check failed.
+the specification's 1.5 ns, and the sign-off's clocks check failed. With the
+receive latches moved ahead of the tree, that check passed in run 071.
 
 GDS
 ---

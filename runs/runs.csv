@@ -63,3 +63,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 068,2026-12-25,"fb63842 in run 067's clone (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.210,0,0.059,0,0,942251,"01:29 to 02:11; round 3 three synchronizer chains on two pins, 182 hold buffers; round 4 two more chains on one pin, 26 hold buffers; round 5 entered -0.114, three cells sized up, +0.215; sign-off (by hand with --record, 02:16 to 02:54) FAIL, 27 passed, failed clocks (port skew 0.519 ns > 0.5 at host_rx_clk slow, 1.632 > 1.5 in scan, at the synchronizer's first stage under five chains), open routing (tool row): slack 60 of 60 (+0.210425/+0.059206), power 111.89 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks: electromigration 0.795, utilization 52.1%, lane spacing 68.0 um; led to 1b81ac5; its recorded figures not kept"
 069,2026-12-25,"1b81ac5 in a copy of run 067's build folder (ECO rounds rerun on its routed database), make gds NUM_THREADS=8",GDS and whole sign-off,0.255,0,0.061,0,0,941940,"03:04 to 03:47; round 3 synchold moved stage1[2] and stage1[4] onto their second stages' leaf (no chain), 1 hold buffer; round 4 hold -0.424 on the first stages' data inputs in the scan mode, repaired to +0.066, one delay cell; round 5 entered -0.070, three cells sized up, +0.259; 0 route violations after each round; sign-off (by hand with --record, 03:47 to 04:30) FAIL, 26 passed, failed clocks (scan port skew 1.561 ns > 1.5 at the beat FIFO's memory[12][2], a chain's first register under the host receive tree's late branch) and electrical (that leaf drives 10 clock pins, at most 8; 9 items), open routing (tool row): slack 60 of 60 (+0.254564/+0.060854), clock slew 147.6 ps, power 111.85 mW, IR 0.566%, DRC and LVS clean, die 5,856,400 um2; own checks in runs/067-host-credit-placement.rst; its recorded figures not kept"
 070,2026-12-25,"7ad7e08 in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"04:37 to 04:43, 5:55, 9 of 9 steps passing (ci-signoff 5:55, gpl-scan 3:13, early 0:38, floorplan check 0:05), alone on the machine"
+071,2026-12-25,"5dd48f3 in a copy of run 069's build folder (clock tree stage and later), make gds NUM_THREADS=8",GDS and whole sign-off,0.233,0,0.072,0,0,940356,"05:43 to 06:58; 16 receive lockup latches moved before the tree; host receive tree sink region (373, 1268)-(528, 1680) um, root and mux at (450, 1474) um, average sink wire 202 um (run 069: 1,376); cts +0.266; overflow 0/0; routed before ECO setup +0.117, hold -0.526 slow and -0.328 fast (receive bank 1 BIST pins, scrub capture), synchronizer +0.16 fast; rounds: 74, 3, 171, 8 hold buffers, synchold moved nothing; sign-off (by hand with --record, 07:01 to 07:44) FAIL, 27 passed, failed electrical (clkbuf_0_u_core.link_rx_clock/X fanout 16, at most 8; 9 items), open routing (tool row): clocks 33 of 33 (scan port skew 0.618 ns, clock slew 60.3 ps), slack 60 of 60 (+0.232611/+0.071575), power 111.46 mW, IR 0.601%, DRC and LVS clean; led to 79b1a68; its recorded figures not kept"
+072,2026-12-25,"79b1a68, then 1334935, in a copy of run 071's build folder (clock tree stage and later), make gds NUM_THREADS=8",GDS (sign-off cut off),0.213,0,0.071,0,n/a,n/a,"07:22 to 08:40; link receive root split over two sg13g2_buf_16, no fanout item at the tree stage; cts +0.266, hold +0.050; overflow 0/0; first ECO round stopped with STA-2201 (output port alarm under the setup margin, two instances), mended by 1334935, rerun from the tree stage at 07:57 with the global route database byte for byte the same; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast (receive bank 1 BIST pins, scrub capture); rounds: 49, 2, 14, 5 hold buffers, synchold moved nothing; final hold +0.203 slow; sign-off from 08:42 cut off by the machine's shutdown, build folder lost"
