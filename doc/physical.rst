@@ -1000,12 +1000,16 @@ functional mode, fast       detours, rails, design, sizeup,         the clock ne
                                                                     the first round's repairs and the routed
                                                                     leaf clock wires
 scan mode, fast             synchold, hold                          the shift paths' hold follows the same routes
-functional mode, slow       setup, hold                             the host receive data pins are the chains'
+functional mode, slow       sizeup, setup, hold                     the host receive data pins are the chains'
 (last)                                                              scan inputs, and the scan mode's hold buffers
                                                                     between those pads and their capture registers
                                                                     cost functional setup at the slow corner,
                                                                     which the fast rounds do not load (-0.067 ns
-                                                                    after run 067's fourth round)
+                                                                    after run 067's fourth round); the fast
+                                                                    rounds' buffers and wires can take a slow
+                                                                    slew over its limit (replay bank 1's
+                                                                    ``A_DIN[59]`` at 0.61 ns against 0.5952 ns
+                                                                    after run 073's fourth round)
 =========================== ======================================= =============================================
 
 The first round sizes drivers up before electrical repair, so that it works

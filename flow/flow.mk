@@ -250,7 +250,10 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 #   every hold step ends with a delay cell at each data pin that hold repair left under the margin
 #   (mend_hold in eco_repair.tcl, since repair can stop without a buffer there, RSZ-0064);
 # - the scan mode at the fast corner: synchold again, and hold of the shift paths;
-# - the functional mode at the slow corner once more: setup and hold. The host receive data pins are the
+# - the functional mode at the slow corner once more: sizeup, setup and hold. The fast rounds' hold buffers
+#   and their wires can take a slow-corner slew over its limit, which those rounds do not load: run 073's
+#   fifth round entered with replay bank 1's A_DIN[59] at 0.61 ns (at most 0.5952 ns), behind a
+#   sg13g2_buf_2, and the sign-off's electrical check failed on it. The host receive data pins are the
 #   scan inputs of the chains, so the fast rounds' hold buffers between those pads and their capture
 #   registers serve the scan mode, whose core_clk reaches the registers about 1 ns later than host_rx_clk,
 #   and they cost functional setup at the slow corner, which those rounds do not load: run 067 ended its
@@ -261,7 +264,7 @@ $(ROUTE_TIMING): $(FLOW_BUILD)/route_timing/inputs.sha256
 # The detours step puts repeaters on nets whose routed path from the driver to a load is longer than this (um).
 DETOUR_MIN_PATH_UM ?= 2500
 ECO_ROUNDS ?= func:slow:sramnets+clockslew+sizeup+design+skew+setup+hold func:slow:skew+setup+hold \
-	func:fast:detours+rails+design+sizeup+synchold+hold scan:fast:synchold+hold func:slow:setup+hold
+	func:fast:detours+rails+design+sizeup+synchold+hold scan:fast:synchold+hold func:slow:sizeup+setup+hold
 
 # Each round's database keeps a key: the hash of the route stage's inputs, the ECO scripts, the thread
 # count and the rounds up to it. A round whose key is unchanged is not run again, so rounds appended to
