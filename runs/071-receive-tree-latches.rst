@@ -1,4 +1,4 @@
-Runs 071 to 073: the receive clock trees built without the far lockup latches
+Runs 071 to 075: the receive clock trees built without the far lockup latches
 =============================================================================
 
 Run 069 left main's layout failing the sign-off on the host receive clock
@@ -119,4 +119,50 @@ split the link receive root over two ``sg13g2_buf_16`` as in run 072 (setup
 ECO rounds read as run 072's: setup +0.089 ns, hold -0.318 ns at the slow
 corner and -0.232 ns at the fast corner.
 
-The ECO rounds started at 10:17.
+* ECO rounds, from 10:17: round 1 planned 9 repeaters on SRAM nets, put 49
+  hold buffers and 15 antenna diodes; round 2 entered at +0.205 ns setup and
+  +0.052 ns hold and put 2 hold buffers; round 3 (fast) entered at
+  -0.093 ns of hold, sized up nothing, ``synchold`` moved nothing and put no
+  chain, 14 hold buffers and 4 diodes; round 4 (scan, fast) 5 hold buffers and
+  2 diodes; round 5 (slow corner, setup and hold) entered at +0.213 ns and
+  +0.203 ns. 0 detailed route violations after each round.
+* Final stage (flow extraction): setup +0.213 ns, hold +0.203 ns at the slow
+  corner and +0.071 ns at the fast corner, as in run 072. GDS at 11:43.
+
+Its sign-off (``signoff run signoff/orizaba.toml -j 8 --record --out
+build/signoff/orizaba``) started at 11:44. Before the machine was shut down
+at about 12:20, with DRC still running, it had reported: clocks 33 of 33,
+slack 60 of 60, LVS 24 of 24, IR drop, power, gate-level simulation,
+equivalence, crossings, the bench and mutants passing, and ``electrical``
+failing 3 of 28 items::
+
+    slew/MODE/slow (func, scan, bist): u_core.u_replay_bank1.u_sram/A_DIN[59]
+        0.6051 ns (at most 0.5952)
+
+Its driver, ``place15635``, an ``sg13g2_buf_2`` placed by the placement's
+repair at (1433.76, 737.10) um, drives a net routed to the SRAM's pin near
+(420, 610) um. The slow-corner slew was last repaired in round 1; rounds 3
+and 4 add buffers and wires with only the fast corner loaded, and round 5
+repaired setup and hold alone, so no round judged that slew after the fast
+rounds. No verdict was reached, and the build folder was lost.
+
+Commit 44074a7 makes the last round at the slow corner size up drivers
+before its setup and hold repair (``func:slow:sizeup+setup+hold``).
+
+Run 074
+-------
+
+A clone of 44074a7 with a copy of run 073's build folder ran ``make gds
+NUM_THREADS=8`` from about 12:01. Rounds 1 to 4 kept run 073's results,
+since their inputs had not changed; round 5 sized up ``wire20553``,
+``wire20554`` and ``place15635`` (``sg13g2_buf_2`` to ``sg13g2_buf_4``).
+Final stage (flow extraction): setup +0.214 ns, hold +0.203 ns at the slow
+corner and +0.071 ns at the fast corner; the slow electrical report no
+longer lists ``A_DIN[59]``. GDS at 12:10. The machine was shut down before
+its sign-off started, and the build folder was lost.
+
+Run 075
+-------
+
+A clean clone of 44074a7 with an empty build folder ran ``make gds
+NUM_THREADS=8`` from 12:50 on 2026-12-25, every stage from synthesis on.

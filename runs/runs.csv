@@ -65,3 +65,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 070,2026-12-25,"7ad7e08 in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"04:37 to 04:43, 5:55, 9 of 9 steps passing (ci-signoff 5:55, gpl-scan 3:13, early 0:38, floorplan check 0:05), alone on the machine"
 071,2026-12-25,"5dd48f3 in a copy of run 069's build folder (clock tree stage and later), make gds NUM_THREADS=8",GDS and whole sign-off,0.233,0,0.072,0,0,940356,"05:43 to 06:58; 16 receive lockup latches moved before the tree; host receive tree sink region (373, 1268)-(528, 1680) um, root and mux at (450, 1474) um, average sink wire 202 um (run 069: 1,376); cts +0.266; overflow 0/0; routed before ECO setup +0.117, hold -0.526 slow and -0.328 fast (receive bank 1 BIST pins, scrub capture), synchronizer +0.16 fast; rounds: 74, 3, 171, 8 hold buffers, synchold moved nothing; sign-off (by hand with --record, 07:01 to 07:44) FAIL, 27 passed, failed electrical (clkbuf_0_u_core.link_rx_clock/X fanout 16, at most 8; 9 items), open routing (tool row): clocks 33 of 33 (scan port skew 0.618 ns, clock slew 60.3 ps), slack 60 of 60 (+0.232611/+0.071575), power 111.46 mW, IR 0.601%, DRC and LVS clean; led to 79b1a68; its recorded figures not kept"
 072,2026-12-25,"79b1a68, then 1334935, in a copy of run 071's build folder (clock tree stage and later), make gds NUM_THREADS=8",GDS (sign-off cut off),0.213,0,0.071,0,n/a,n/a,"07:22 to 08:40; link receive root split over two sg13g2_buf_16, no fanout item at the tree stage; cts +0.266, hold +0.050; overflow 0/0; first ECO round stopped with STA-2201 (output port alarm under the setup margin, two instances), mended by 1334935, rerun from the tree stage at 07:57 with the global route database byte for byte the same; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast (receive bank 1 BIST pins, scrub capture); rounds: 49, 2, 14, 5 hold buffers, synchold moved nothing; final hold +0.203 slow; sign-off from 08:42 cut off by the machine's shutdown, build folder lost"
+073,2026-12-25,"1334935 in a clean clone with an empty build folder, make gds NUM_THREADS=8",GDS and sign-off (cut off),0.213,0,0.071,0,n/a,n/a,"08:58 to 11:43; place +0.218; link receive root split over two sg13g2_buf_16, cts +0.265, hold +0.044; overflow 0/0; route 0 violations, 0 antenna; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast, as run 072; rounds: 49, 2, 14, 5 hold buffers, synchold moved nothing; final hold +0.203 slow; sign-off from 11:44 (--record) cut off by the machine's shutdown at about 12:20 with DRC running: clocks 33 of 33, slack 60 of 60, LVS 24 of 24 passed, electrical failed 3 of 28 (replay bank 1 A_DIN[59] slew 0.6051 ns > 0.5952 at slow in func, scan and bist, behind sg13g2_buf_2 place15635); led to 44074a7; build folder lost"
+074,2026-12-25,"44074a7 in a copy of run 073's build folder (fifth ECO round), make gds NUM_THREADS=8",GDS (sign-off not started),0.214,0,0.071,0,n/a,n/a,"12:01 to 12:10; rounds 1 to 4 kept; round 5 sized up wire20553, wire20554 and place15635 (sg13g2_buf_2 to buf_4); final setup +0.214, hold +0.203 slow and +0.071 fast; A_DIN[59] gone from the slow electrical report; machine shut down before its sign-off, build folder lost"

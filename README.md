@@ -177,6 +177,15 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
   the grant, beside the host serializer, and the place stage missed setup
   by 0.39 to 0.92 ns (runs 061 and 065); with the registers placed it met
   setup with 0.218 ns to spare (run 067).
+* The clock tree stage moves each lockup latch launched from a receive
+  domain beside its launching flop before the tree is built. Left beside the
+  core flops that they feed, seven such latches widened the host receive
+  tree's sink region from its capture cluster to most of the core, and the
+  tree's root and mux stood south of receive bank 1 with a branch round the
+  bank (run 069); built without them, the tree's average sink has 202 um of
+  clock wire instead of 1,376 (run 071). A tree driver with more than eight
+  loads is then split behind buffers of its own cell, since the compact link
+  receive tree's root drove 16 (run 071).
 * Five ECO rounds: a second round at the slow corner (skew, setup, hold)
   follows the first, added for the host credit path (runs 061 and 063), and
   a last one at the slow corner (setup, hold) follows the fast rounds. The
@@ -186,9 +195,10 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
 * The ECO rounds' skew step puts up to three delay chains on a register in
   one round, each timed again, while its outputs keep 1 ns to spare. The
   `synchold` step first moves a synchronizer's first stage onto its second
-  stage's clock net where the two stand under different leaves, and then
-  chains, up to three a round, only where hold is still short (runs 067 and
-  068).
+  stage's clock net where the two stand under different leaves and that net
+  has fewer than eight loads, and then chains, up to three a round, only
+  where hold is still short (runs 067 to 069). On the trees of runs 071 and
+  072 the step moved nothing and put no chain.
 
 No script or patch of release 1.1's layout lies outside the flow: its ECO
 rounds are flow stages, and they ran again on the new layout.
@@ -315,12 +325,13 @@ Known weaknesses, not in the pending list because no check fails on them:
   it chosen again. A region for those registers, the usual way, stopped
   global placement's timing-driven repair (`RSZ-2008`), so they are fixed
   until global placement has placed the logic round them.
-* The routed database misses hold before the ECO rounds at the host beat
-  FIFO's read-pointer synchronizer, whose two stages the host receive clock
-  tree reaches 0.47 ns apart at the fast corner (-0.384 ns at the slow
-  corner, -0.273 ns at the fast corner in run 067), so release 1.1's "hold
-  met before ECO" does not hold for main. The ECO rounds mend it; the clock
-  tree stage does not.
+* The routed database misses hold before the ECO rounds, so release 1.1's
+  "hold met before ECO" does not hold for main: in run 072 by 0.318 ns at
+  the slow corner and 0.232 ns at the fast corner, at receive bank 1's BIST
+  data and address pins and the scrub capture registers (in run 067 at the
+  host beat FIFO's read-pointer synchronizer, which meets hold before the
+  rounds since the receive trees are built without the far lockup
+  latches). The ECO rounds mend it; the stages before routing do not.
 * The last ECO round repairs setup at the slow corner without the fast
   corner loaded, so hold after it is judged by the sign-off alone. The
   scan mode's hold buffers on the host receive inputs leave the functional
