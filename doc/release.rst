@@ -26,7 +26,7 @@ a new folder with its build folder linked to a new, empty folder and ran
    SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
 The record is ``runs/058-release.rst``. The figures in ``runs/signoff.csv``
-were recorded from run 055, the build of commit d2db6a7 at 8 threads
+at the release commit were recorded from run 055, the build of commit d2db6a7 at 8 threads
 (``runs/055-recording-run.rst``); the release commit adds to d2db6a7's flow
 only ``mend_hold``, a step of the ECO rounds that acts where hold repair
 leaves a pin under the margin, and in run 055 it would have found none.

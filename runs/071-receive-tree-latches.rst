@@ -165,4 +165,66 @@ Run 075
 -------
 
 A clean clone of 44074a7 with an empty build folder ran ``make gds
-NUM_THREADS=8`` from 12:50 on 2026-12-25, every stage from synthesis on.
+NUM_THREADS=8`` from 12:50 on 2026-12-25, every stage from synthesis on, to
+the GDS at 14:22 (make ended at 14:29).
+
+* Placement met setup with +0.218 ns; the clock tree stage ended at
+  +0.265 ns setup and +0.044 ns hold at the slow corner; global routes had
+  no overflow; routing ended with 0 violations and 0 antenna violations.
+* Routed database before the ECO rounds (route-timing stage): setup
+  +0.089 ns (functional and scan) and +0.130 ns (BIST) at the slow corner,
+  hold -0.318 ns at the slow corner and -0.232 ns at the fast corner, as in
+  runs 072 and 073.
+* ECO rounds, as in runs 073 and 074: round 2 entered at +0.205 ns and
+  +0.052 ns and put 2 hold buffers; round 3 (fast) entered at -0.093 ns of
+  hold, moved two clock buffers off over-budget rail sections, sized up
+  nothing, and put 14 hold buffers and 4 diodes; round 4 (scan, fast)
+  entered at -0.030 ns and put 5 hold buffers and 2 diodes; round 5 sized up
+  ``wire20553``, ``wire20554`` and ``place15635`` and entered its setup and
+  hold repair at +0.213 ns and +0.203 ns. 0 detailed route violations after
+  each round.
+* Final stage (flow extraction): setup +0.214 ns and hold +0.203 ns at the
+  slow corner, hold +0.071 ns at the fast corner.
+
+Its sign-off, ``signoff run signoff/orizaba.toml -j 8 --record --out
+build/signoff/orizaba`` from 14:29 to 15:16 (DRC 2,856 s)::
+
+    SIGNOFF OPEN orizaba (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/075-signoff-excerpt.txt`` holds its output. Electrical passed 28 of
+28, clocks 33 of 33 (port skew 0.179 ns at the most, link receive at the
+slow corner; scan mode 0.649 ns against 1.5; clock slew 60.7 ps), slack 60
+of 60:
+
+====== ====== ============ ===========
+mode   corner setup (ns)   hold (ns)
+====== ====== ============ ===========
+func   slow   +0.21425     +0.202909
+func   typ    +1.51348     +0.131931
+func   fast   +1.559644    +0.071085
+scan   slow   +0.403316    +0.202993
+scan   typ    +3.170165    +0.131884
+scan   fast   +4.54315     +0.071079
+bist   slow   +0.21425     +0.202909
+bist   typ    +1.51348     +0.131931
+bist   fast   +1.559644    +0.071085
+====== ====== ============ ===========
+
+DRC passed without waiver (863 rules and density), LVS 24 of 24 (143,701
+instances, 56,181 nets), IR drop VSS 0.580% and VDD 0.502%, power 111.44 mW,
+mutants 26 of 30 and 17 of 20 in control, coverage 99.2% of lines and 97.4%
+of branches, and the goals 4 of 4 (die 2420 x 2420 um). The routing check
+stays open on the ``tool:`` row alone (47 bond pads on TopMetal2, as in
+every run since 028). ``record`` does not apply to a run that records: the
+run wrote its 20 figures to ``runs/signoff.csv``, replacing release 1.1's
+from run 055 (setup +0.2143 ns for +0.2986, hold +0.0711 ns for +0.0762,
+power 111.44 mW for 110.95, 940,832 um2 of cells for 926,133, 47,349
+synthesized cells for 47,230).
+
+``make own-checks SIGNOFF_OUT=build/signoff/orizaba NUM_THREADS=4``, from
+15:10 to 15:22, passed all ten: electromigration 0.757 of its limit,
+utilization 52.1% over the L (59.8% with the final 55,944 cells), voted
+copies 68.0 um apart, decoder latency 24 cycles, the final netlist's scan
+shift (16 chains of 409 to 422), BIST (2,571 cycles), reset and capture
+simulations, scan capture timing (hold +0.071 ns at the fast corner), and
+no signal wire or via above Metal5 (834,108 segments).

@@ -67,3 +67,5 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 072,2026-12-25,"79b1a68, then 1334935, in a copy of run 071's build folder (clock tree stage and later), make gds NUM_THREADS=8",GDS (sign-off cut off),0.213,0,0.071,0,n/a,n/a,"07:22 to 08:40; link receive root split over two sg13g2_buf_16, no fanout item at the tree stage; cts +0.266, hold +0.050; overflow 0/0; first ECO round stopped with STA-2201 (output port alarm under the setup margin, two instances), mended by 1334935, rerun from the tree stage at 07:57 with the global route database byte for byte the same; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast (receive bank 1 BIST pins, scrub capture); rounds: 49, 2, 14, 5 hold buffers, synchold moved nothing; final hold +0.203 slow; sign-off from 08:42 cut off by the machine's shutdown, build folder lost"
 073,2026-12-25,"1334935 in a clean clone with an empty build folder, make gds NUM_THREADS=8",GDS and sign-off (cut off),0.213,0,0.071,0,n/a,n/a,"08:58 to 11:43; place +0.218; link receive root split over two sg13g2_buf_16, cts +0.265, hold +0.044; overflow 0/0; route 0 violations, 0 antenna; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast, as run 072; rounds: 49, 2, 14, 5 hold buffers, synchold moved nothing; final hold +0.203 slow; sign-off from 11:44 (--record) cut off by the machine's shutdown at about 12:20 with DRC running: clocks 33 of 33, slack 60 of 60, LVS 24 of 24 passed, electrical failed 3 of 28 (replay bank 1 A_DIN[59] slew 0.6051 ns > 0.5952 at slow in func, scan and bist, behind sg13g2_buf_2 place15635); led to 44074a7; build folder lost"
 074,2026-12-25,"44074a7 in a copy of run 073's build folder (fifth ECO round), make gds NUM_THREADS=8",GDS (sign-off not started),0.214,0,0.071,0,n/a,n/a,"12:01 to 12:10; rounds 1 to 4 kept; round 5 sized up wire20553, wire20554 and place15635 (sg13g2_buf_2 to buf_4); final setup +0.214, hold +0.203 slow and +0.071 fast; A_DIN[59] gone from the slow electrical report; machine shut down before its sign-off, build folder lost"
+076,2026-12-25,"dc60385 in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"12:50 to 12:56, 5:37, 9 of 9 steps passing (ci-signoff 5:37, gpl-scan 3:13, early 0:31, floorplan check 0:05), beside run 075's synthesis and floorplan at 8 threads"
+075,2026-12-25,"44074a7 in a clean clone with an empty build folder, make gds NUM_THREADS=8",GDS and whole sign-off,0.214,0,0.071,0,0,940832,"12:50 to 14:29; place +0.218; overflow 0/0; route 0 violations, 0 antenna; cts +0.265, hold +0.044; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast; rounds as runs 073 and 074 (round 5 sized up wire20553, wire20554, place15635); sign-off (--record, 14:29 to 15:16) OPEN, 28 passed, open routing (tool row), record not applicable: electrical 28 of 28, clocks 33 of 33 (port skew 0.179 ns, scan 0.649, clock slew 60.7 ps), slack 60 of 60 (+0.21425/+0.071079), DRC 0 without waiver, LVS 24 of 24, IR VSS 0.580% VDD 0.502%, power 111.44 mW, die 5,856,400 um2; recorded figures in runs/signoff.csv; own checks 10 of 10 (electromigration 0.757, utilization 52.1%, lane spacing 68.0 um)"

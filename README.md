@@ -10,36 +10,40 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 069, main's last layout: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 075, main's layout: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
-**Main is ahead of release 1.1, and its layout is not signed off.** Commit
-24772a3 mends three faults of the replay controller (RTL freeze, below), and
-the link layer bench tests each. The last layout of main, run 069 (commit
-1b81ac5, on run 067's routed database), fails the sign-off:
-`SIGNOFF FAIL`, 26 passed; failed: electrical and clocks; open: routing
-(the `tool:` row). Slack passes 60 of 60 (setup +0.255 ns at the slow corner,
-hold +0.061 ns), and DRC, LVS, IR drop, power, equivalence, gate-level
-simulation, the bench and the goals pass, with the die at 2420 um, and
-every one of our own checks passes (electromigration 0.795 of its limit). What
-fails is the host receive clock tree, whose branch to the host beat FIFO
-doubles back round receive bank 1:
+**Main is ahead of release 1.1, and its layout passes every sign-off check
+apart from the `tool:` row, as release 1.1 does.** Commit 24772a3 mends
+three faults of the replay controller (RTL freeze, below), and the link layer
+bench tests each. Run 075 cloned the repository at 44074a7 into a new folder
+with an empty build folder, ran `make gds NUM_THREADS=8` on 2026-12-25 (12:50
+to 14:29), then `signoff run signoff/orizaba.toml -j 8 --record` (14:29 to
+15:16) and `make own-checks`. The verdict is
+`SIGNOFF OPEN orizaba (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
+DRC (no waiver), LVS, antennas, electrical, slack 60 of 60 (setup +0.214 ns
+at the slow corner, hold +0.071 ns at the fast corner), clocks (port skew at
+most 0.179 ns, 0.649 ns in the scan mode; clock slew 60.7 ps), IR drop (VSS
+0.580%, VDD 0.502%), power (111.44 mW), equivalence, gate-level simulation,
+crossings, the bench, coverage, mutants and the goals (die 2420 um) pass,
+and every one of our own checks passes (electromigration 0.757 of its
+limit). `record` does not apply to a run that records: run 075 wrote its
+figures to `runs/signoff.csv`, which held release 1.1's until then. The one
+open item is the sign-off's top-layer rule, the `tool:` row in
+`signoff/pending`, for which our own check `routing_layers` stands in; while
+it stands, the chip is not signed off.
 
-* electrical: the `synchold` ECO step moved the first stages of that FIFO's
-  read-pointer synchronizer onto their second stages' leaf, which then
-  drives 10 clock pins (at most 8), in every mode and corner (9 items);
-* clocks: in the scan mode the FIFO register `memory[12][2]`, a chain's
-  first register, gets `core_clk` 1.561 ns after the mean of the port
-  registers (at most 1.5) at the slow corner.
-
-Run 068, the same routed database with five delay chains on those first
-stages instead, failed only `clocks` (port skew 0.519 ns against 0.5 in the
-functional mode, 1.632 ns against 1.5 in the scan mode). The host credit
-path, which kept runs 061 to 065 from closing, now meets setup from the
-place stage on (+0.218 ns), since the floorplan places its registers
-(e7a5aba). `runs/067-host-credit-placement.rst` gives runs 067 to 069, and
+The layouts before run 075 failed on the receive clock trees (runs 068 and
+069) and on one SRAM data pin's slew (run 073). The clock tree stage now
+moves the lockup latches launched from a receive domain beside their
+launching flops before the tree is built (5dd48f3), splits a tree driver
+with more than eight loads (79b1a68), and the last ECO round sizes drivers
+up before its setup and hold repair (44074a7). The host credit path, which
+kept runs 061 to 065 from closing, meets setup from the place stage on
+(+0.218 ns), since the floorplan places its registers (e7a5aba).
+`runs/071-receive-tree-latches.rst` gives runs 071 to 075,
+`runs/067-host-credit-placement.rst` runs 067 to 069, and
 `runs/061-replay-mends-layout.rst` and `runs/065-held-die.rst` the runs
-before. No layout of main has been signed off, so `runs/signoff.csv` still
-holds release 1.1's figures.
+before.
 
 **Release 1.1 is the latest release, and it is not signed off.** Its
 release commit is 038c936. Run 058, its release run, cloned the repository
@@ -102,8 +106,9 @@ this part.
 | LVS, DRC, antennas | clean, no waiver | clean (24 of 24 LVS items; 863 KLayout rules and density) | sign-off, run 058 |
 | clock slew and port skew | 150 ps at the typical corner; 0.5 ns | 83.7 ps; met in every mode and corner | sign-off, run 058 |
 
-Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
-sign-off figures are in `runs/signoff.csv`, recorded from run 055, the build
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`;
+release 1.1's sign-off figures, in `runs/signoff.csv` at its release commit,
+were recorded from run 055, the build
 of commit d2db6a7 (`runs/055-recording-run.rst`), whose every stage database
 run 058 rebuilt byte for byte (`runs/058-release.rst`).
 
@@ -136,8 +141,9 @@ run 058 rebuilt byte for byte (`runs/058-release.rst`).
 | antennas | clean | clean | sign-off, run 041 |
 | clock port skew and clock slew | 0.5 ns, 1.5 ns in scan; 150 ps at the typical corner | met in every mode and corner | sign-off, run 041 |
 
-Runs are listed in `runs/runs.csv`, with a record of each in `runs/`; the
-sign-off figures are in `runs/signoff.csv`.
+Runs are listed in `runs/runs.csv`, with a record of each in `runs/`;
+release 1.0.1's sign-off figures are in `runs/signoff.csv` at its release
+commit.
 
 ## How the flow of release 1.1 differs from 1.0.1
 
@@ -188,10 +194,13 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
   receive tree's root drove 16 (run 071).
 * Five ECO rounds: a second round at the slow corner (skew, setup, hold)
   follows the first, added for the host credit path (runs 061 and 063), and
-  a last one at the slow corner (setup, hold) follows the fast rounds. The
-  host receive data pins are the chains' scan inputs, and the scan mode's
-  hold buffers between those pads and their registers cost functional setup
-  at the slow corner (-0.067 ns after run 067's fourth round).
+  a last one at the slow corner (sizing, setup, hold) follows the fast
+  rounds. The host receive data pins are the chains' scan inputs, and the
+  scan mode's hold buffers between those pads and their registers cost
+  functional setup at the slow corner (-0.067 ns after run 067's fourth
+  round); the fast rounds' buffers and wires left replay bank 1's
+  `A_DIN[59]` over its slew limit at the slow corner (0.6051 ns against
+  0.5952 in run 073's sign-off), which that round's sizing mends (run 075).
 * The ECO rounds' skew step puts up to three delay chains on a register in
   one round, each timed again, while its outputs keep 1 ns to spare. The
   `synchold` step first moves a synchronizer's first stage onto its second
@@ -205,8 +214,7 @@ rounds are flow stages, and they ran again on the new layout.
 
 ## Pictures
 
-The picture is the routed GDS of run 069, main's last layout, which is not
-signed off (above), drawn by `flow/scripts/layout_picture.py`; release
+The picture is the routed GDS of run 075, main's layout (above), drawn by `flow/scripts/layout_picture.py`; release
 1.1's is in the history at its release commit. No signal crosses an SRAM. Its
 first global route, shared with run 030, is in `doc/orizaba_congestion.png`
 (`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
@@ -287,22 +295,13 @@ sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
 052), and on 870b154, alone on the machine, 9:11 (run 043). On 7ad7e08, with
 the floorplan that places the host credit registers, a clean clone with an
 empty HOME took 5:55 with all nine steps passing, alone on the machine (run
-070).
+070), and on dc60385, whose flow is run 075's, 5:37 beside that run's
+synthesis (run 076).
 
 ## Open items
 
-Main's layout is open: the mended RTL of 24772a3 has no layout that passes
-every sign-off check apart from the `tool:` row. Run 069 fails the
-electrical and clocks checks on the host receive clock tree (above). The
-next step is that tree: its root stands south of receive bank 1 and its
-branch to the host beat FIFO runs east, north and back west round the bank
-(clock buffers at (1035, 975), (1006, 1259) and (817, 975) um for sinks near
-(500, 1560) um), which puts the FIFO's two synchronizer stages 0.47 ns apart
-at the fast corner and its registers late in the scan mode. The
-`synchold` step must also keep a leaf within the fanout limit when it moves
-a first stage, for example by giving it a copy of the leaf buffer. These
-failures are not in `signoff/pending`, which lists the `tool:` row alone:
-they are faults of the layout, to be mended.
+Main's layout, run 075, passes every sign-off check apart from the `tool:`
+row below, and every one of our own checks.
 
 `signoff/pending` lists the checks that stay open with their figure and
 cause, the sign-off's own checks under the tool's keys and ours under keys
@@ -313,7 +312,7 @@ without a colon. It now holds one row:
   TopMetal2. The rule therefore finds 47 nets above Metal5 on any layout of
   this chip, and cannot serve a chip whose ports are bond pads. The row stays
   as a `tool:` row in `signoff/pending` (tried again with signoff 1.6d on runs
-  028 to 044, 055, 058, 063, 068 and 069), and our own check `routing_layers`, which reads the routed DEF
+  028 to 044, 055, 058, 063, 068, 069, 071, 073 and 075), and our own check `routing_layers`, which reads the routed DEF
   and counts every signal wire and via, stands in for it.
 
 Known weaknesses, not in the pending list because no check fails on them:
@@ -345,8 +344,8 @@ Known weaknesses, not in the pending list because no check fails on them:
   not in the flow. The overflow over the east corners of replay banks 2 and
   3 went with the same change; no route guide or placement keep-out was
   added for those nets.
-* The routed database's hold before the ECO rounds is met with 0.007 ns to
-  spare on the flow's extraction, under the 0.05 ns that the ECO rounds
+* In release 1.1 the routed database's hold before the ECO rounds is met
+  with 0.007 ns to spare on the flow's extraction, under the 0.05 ns that the ECO rounds
   repair to, so the rounds still add hold buffers (35 at the fast corner).
 * The clock slew bound of the `clockslew` step (0.18 ns at the slow corner)
   stands for 150 ps at the typical corner through one ratio measured on one
