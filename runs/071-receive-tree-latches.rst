@@ -228,3 +228,17 @@ copies 68.0 um apart, decoder latency 24 cycles, the final netlist's scan
 shift (16 chains of 409 to 422), BIST (2,571 cycles), reset and capture
 simulations, scan capture timing (hold +0.071 ns at the fast corner), and
 no signal wire or via above Metal5 (834,108 segments).
+
+Run 077
+-------
+
+``signoff run signoff/orizaba.toml -j 8 --out build/signoff/orizaba-compare``
+on run 075's build folder, with the figures that run 075 had recorded, from
+15:17 to 16:04::
+
+    SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed as in run 075, and ``record`` passed 22 of 22. Its last
+lines are at the end of ``runs/075-signoff-excerpt.txt``.
+
+Not run: a second placement of main's layout, and ``make views`` on run 075.

@@ -27,7 +27,10 @@ most 0.179 ns, 0.649 ns in the scan mode; clock slew 60.7 ps), IR drop (VSS
 crossings, the bench, coverage, mutants and the goals (die 2420 um) pass,
 and every one of our own checks passes (electromigration 0.757 of its
 limit). `record` does not apply to a run that records: run 075 wrote its
-figures to `runs/signoff.csv`, which held release 1.1's until then. The one
+figures to `runs/signoff.csv`, which held release 1.1's until then, and a
+second sign-off of the same build compared them (run 077, 15:17 to 16:04):
+`SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`,
+with `record` passing 22 of 22. The one
 open item is the sign-off's top-layer rule, the `tool:` row in
 `signoff/pending`, for which our own check `routing_layers` stands in; while
 it stands, the chip is not signed off.
