@@ -70,3 +70,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 076,2026-12-25,"dc60385 in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"12:50 to 12:56, 5:37, 9 of 9 steps passing (ci-signoff 5:37, gpl-scan 3:13, early 0:31, floorplan check 0:05), beside run 075's synthesis and floorplan at 8 threads"
 075,2026-12-25,"44074a7 in a clean clone with an empty build folder, make gds NUM_THREADS=8",GDS and whole sign-off,0.214,0,0.071,0,0,940832,"12:50 to 14:29; place +0.218; overflow 0/0; route 0 violations, 0 antenna; cts +0.265, hold +0.044; routed before ECO setup +0.089 (alarm), hold -0.318 slow and -0.232 fast; rounds as runs 073 and 074 (round 5 sized up wire20553, wire20554, place15635); sign-off (--record, 14:29 to 15:16) OPEN, 28 passed, open routing (tool row), record not applicable: electrical 28 of 28, clocks 33 of 33 (port skew 0.179 ns, scan 0.649, clock slew 60.7 ps), slack 60 of 60 (+0.21425/+0.071079), DRC 0 without waiver, LVS 24 of 24, IR VSS 0.580% VDD 0.502%, power 111.44 mW, die 5,856,400 um2; recorded figures in runs/signoff.csv; own checks 10 of 10 (electromigration 0.757, utilization 52.1%, lane spacing 68.0 um)"
 077,2026-12-25,"run 075's build folder, signoff run signoff/orizaba.toml -j 8 --out build/signoff/orizaba-compare",whole sign-off,0.214,0,0.071,0,0,940832,"15:17 to 16:04; OPEN, 29 passed, open routing (tool row); record 22 of 22 against the figures run 075 recorded; every other check as in run 075"
+078,2026-12-25,"84a33bf in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"16:04 to 16:11, 7:13, 9 of 9 steps passing (ci-signoff 7:13, gpl-scan 4:18, early 0:51, floorplan check 0:07), alone on the machine"

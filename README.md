@@ -299,7 +299,7 @@ sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
 the floorplan that places the host credit registers, a clean clone with an
 empty HOME took 5:55 with all nine steps passing, alone on the machine (run
 070), and on dc60385, whose flow is run 075's, 5:37 beside that run's
-synthesis (run 076).
+synthesis (run 076); on 84a33bf, alone on the machine, 7:13 (run 078).
 
 ## Open items
 
