@@ -11,7 +11,7 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 CHECKS_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 OWN_CHECKS := electromigration utilization lane_spacing decoder_latency netlist_scan netlist_bist netlist_reset netlist_capture routing_layers \
-	scan_capture
+	scan_capture antenna_strict
 NETLIST_CHECKS := scan bist reset capture
 
 .PHONY: own-checks own-checks-negative own-bad-layouts $(addprefix own-check-,$(OWN_CHECKS)) $(addprefix own-negative-,$(OWN_CHECKS))
@@ -27,6 +27,9 @@ CHECKS_DEF := $(FLOW_BUILD)/final/orizaba_chip.def
 OWN_DECODER_LATENCY = DECODER_RTL_DIR=$(1) NUM_THREADS=4 bash tests/decoder/run.sh
 OWN_NETLIST = NETSIM_DIR=$(1) bash tests/netlist/run.sh $(2) $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 OWN_SCAN_CAPTURE = bash tests/layout/scan_capture.sh $(CHECKS_NETLIST) $(SIGNOFF_OUT)/parasitics $(1) $(2)
+CHECKS_GDS := $(FLOW_BUILD)/final/orizaba_chip.gds
+CHECKS_KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+OWN_ANTENNA_STRICT = bash tests/layout/antenna_strict.sh $(1) $(2) $(3) 4
 
 # ONE CHECK
 # $(1) is the check, $(2) its command, $(3) a sed expression that prints its figure from the log. A check
@@ -91,13 +94,19 @@ own-check-decoder_latency:
 own-check-scan_capture:
 	$(call own_check,scan_capture,$(call OWN_SCAN_CAPTURE,$(CHECKS_OUT)/scan_capture),s/^(PASS|FAIL)  scan_capture  (slow: .*; fast: .*)$$/\2/p)
 
+# The antenna rules on the GDS with the SRAMs' own layout, a driver or diode counted only from the metal that
+# joins it (antenna_strict.sh). It takes about half an hour on the chip.
+own-check-antenna_strict:
+	$(call own_check,antenna_strict,$(call OWN_ANTENNA_STRICT,$(CHECKS_GDS),orizaba_chip,$(CHECKS_OUT)/antenna_strict),s/^(PASS|FAIL)  antenna_strict  //p)
+
 $(addprefix own-check-netlist_,$(NETLIST_CHECKS)): own-check-netlist_%:
 	$(call own_check,netlist_$*,$(call OWN_NETLIST,$(CHECKS_OUT)/netlist_$*,$*),s/^$* (PASS|FAIL): //p)
 
 # BAD INPUTS
 # Each bad input is made from the good one at run time: one VDD segment raised to 1 A, an unreadable row
 # of currents, a register of u_lane1 moved onto its copy in u_lane0, unplaced buffers of 8% of the core
-# box, and a decoder that takes eight cycles longer. The netlist script plants its own faults.
+# box, a decoder that takes eight cycles longer, and a small layout of one gate whose Metal4 wire reaches its
+# driver only through Metal5. The netlist script plants its own faults.
 own-checks-negative: $(addprefix own-negative-,$(OWN_CHECKS))
 	$(call own_summary,$(CHECKS_BAD),$(CHECKS_BAD)/summary.txt)
 
@@ -149,6 +158,13 @@ own-negative-decoder_latency:
 	sed 's/^module bch_decoder #(/module bch_decoder_core #(/' rtl/bch_decoder.v > $(CHECKS_BAD)/late_decoder/bch_decoder_core.v
 	cp tests/layout/late_decoder/bch_decoder.v $(CHECKS_BAD)/late_decoder/
 	$(call own_negative,decoder_latency,$(call OWN_DECODER_LATENCY,$(CHECKS_BAD)/late_decoder),^ERROR .*latency [0-9]+ cycles exceeds 30)
+
+# The bad input is a small layout of one gate whose Metal4 wire reaches its driver only through Metal5
+# (antenna_bad_gds.py).
+own-negative-antenna_strict:
+	@mkdir -p $(CHECKS_BAD)
+	$(CHECKS_KLAYOUT_PYTHON) tests/layout/antenna_bad_gds.py $(CHECKS_BAD)/antenna_bad.gds
+	$(call own_negative,antenna_strict,$(call OWN_ANTENNA_STRICT,$(CHECKS_BAD)/antenna_bad.gds,antenna_bad,$(CHECKS_BAD)/antenna_strict),^FAIL  antenna_strict  1 gates over a limit \(Ant.b_Metal4 1\); worst 4[0-9]{2}\.[0-9] against 200)
 
 # The netlist script exits 0 only when each planted fault failed its check.
 $(addprefix own-negative-netlist_,$(NETLIST_CHECKS)): own-negative-netlist_%:
