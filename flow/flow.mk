@@ -44,10 +44,12 @@ CTS_INPUTS := $(SCAN_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/sc
 	flow/scripts/rebuffer_chains.tcl flow/scripts/skew.tcl flow/scripts/rail_currents.tcl flow/scripts/transmit_hold.tcl \
 	$(CONSTRAINTS)
 GRT_INPUTS := $(CTS_DB) flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/grt.tcl flow/scripts/grt_route.tcl \
+	flow/scripts/sram_diodes.tcl \
 	flow/scripts/repair.tcl flow/scripts/rebuffer_chains.tcl flow/scripts/rail_currents.tcl flow/scripts/skew.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 ROUTE_INPUTS := $(GRT_DB) flow/scripts/setup.tcl flow/scripts/route.tcl flow/scripts/antennas.tcl
 ECO_INPUTS := flow/scripts/setup.tcl flow/scripts/reports.tcl flow/scripts/eco_repair.tcl flow/scripts/antennas.tcl \
+	flow/scripts/sram_diodes.tcl \
 	flow/scripts/extract.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_detours.py flow/scripts/rebuffer_chains.tcl flow/scripts/rail_currents.tcl flow/scripts/skew.tcl \
 	flow/scripts/transmit_hold.tcl $(CONSTRAINTS)
 FINAL_INPUTS := $(ROUTE_DB) $(ECO_INPUTS) flow/scripts/final.tcl flow/scripts/final_timing.tcl

@@ -353,6 +353,12 @@ foreach step $::env(ECO_STEPS) {
     }
 }
 
+# SRAM ANTENNA DIODES (sram_diodes.tcl): where the round's repairs left an SRAM pin, or a gate that an SRAM
+# output drives, without a diode beside it, one is placed; the nets that gain one are routed with the
+# others that the round changed.
+source flow/scripts/sram_diodes.tcl
+place_sram_diodes ${tag}_sram_diode
+
 # Only new and resized cells move in legalization: every other placed cell is locked around it, so that
 # the paths that repair did not touch keep their placement and their wires.
 set locked {}

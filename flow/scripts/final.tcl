@@ -8,6 +8,8 @@ check_placement -verbose
 set missing [unconnected_supply_pins]
 stop_if {[llength $missing]} "[llength $missing] supply pins are unconnected, e.g. [lrange $missing 0 4]"
 check_antennas -report_file $reports/antenna.rpt
+source flow/scripts/sram_diodes.tcl
+report_sram_diodes $reports/sram_diodes.rpt
 
 # SUPPLY PORTS
 # A supply port had one pin, on the first of its pads, and the drop analysis feeds a net only at its port's

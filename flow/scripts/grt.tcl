@@ -12,11 +12,13 @@ check_constraints func
 
 source flow/scripts/transmit_hold.tcl
 
-# SRAM PINS AND ANTENNAS
-# The SRAM's LEF gives its pins' antenna areas (a gate area of 0.20 um2 on Metal2 at each input, a
-# diffusion area at each output), so antenna repair sees the nets at its edge and no diodes are placed
-# there beforehand. Until release 1.0.1 a diode stood at every SRAM pin and at every gate that an SRAM
-# output drives, which loaded the replay read paths.
+# SRAM ANTENNA DIODES (sram_diodes.tcl), before the first global route so that every route reaches them.
+source flow/scripts/sram_diodes.tcl
+place_sram_diodes sram_diode
+global_connect
+detailed_placement
+check_placement -verbose
+report_sram_diodes $reports/sram_diodes.rpt
 
 # SRAM METAL5
 # An SRAM blocks Metal1 to Metal4 over its whole outline, and its macro grid draws Metal5 VDD and VSS
