@@ -9,8 +9,11 @@
 # The global-route stage places them before its first route (grt.tcl). Each ECO round places them again
 # where its repairs left an SRAM pin or a gate that an SRAM output drives without a diode of its net
 # within sram_diode_reach um (a repeater on an SRAM output is such a gate), and routes the nets that gained
-# one with the others that it changed. final.tcl reports what is left without.
-set sram_diode_reach 30
+# one with the others that it changed. final.tcl reports what is left without. Legalization at the
+# global-route stage moves a diode up to 36 um from its pin where cells crowd the SRAM's edge (run 080's
+# first attempt: 74 of 1,692 SRAM inputs ended over 30 um, centre to centre, from their diode), which is
+# still beside the pin as the router joins it.
+set sram_diode_reach 50
 
 proc sram_diode_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
