@@ -25,6 +25,9 @@ decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$gds" ] || { echo "FAIL  antenna_strict  no GDS at $gds"; exit 1; }
 command -v klayout > /dev/null || { echo "FAIL  antenna_strict  klayout is not on PATH"; exit 1; }
 mkdir -p "$out"
+# KLayout reads a relative report path from the layout's folder, so both paths are made absolute.
+out=$(realpath "$out")
+gds=$(realpath "$gds")
 rm -f "$out/strict.drc" "$out/antenna.lyrdb"
 
 # The edit: the diode flag is always 0 (every net is judged without a protection diode), each layer's
