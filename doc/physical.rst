@@ -803,13 +803,29 @@ Global routing let nets do so, and the router left one such short with VDD
 or VSS over replay bank 3 in runs 028 and 029. Nets now pass a bank round its
 ends.
 
-No antenna diodes are placed at the SRAMs ahead of routing. Until release
-1.1 one stood beside every SRAM input pin and every gate that an SRAM output
-drives, added in the belief that the SRAM's abstract has no antenna values;
-its LEF gives them (a gate area of 0.20 um2 on Metal2 at each input, a
-diffusion area at each output), so the flow's antenna repair and check see
-those nets. Run 048 routed without them with no antenna violation after
-detailed routing, and the diodes no longer load the replay read paths.
+Before the first route, the stage also puts an antenna diode
+(``sg13g2_antennanp``) beside each SRAM input pin and beside each gate that
+an SRAM output drives (``sram_diodes.tcl``): 1,692 and 384 in run 080.
+OpenROAD's antenna check reads an SRAM's pins from its LEF, and sees neither
+the metal nor the gates inside the macro. Measured on the GDS with the
+macros' own layout, and with a driver or diode counted only from the metal
+that joins it (our own check ``antenna_strict``), nets at the SRAMs' edges
+break the rule where ``check_antennas`` and the sign-off pass: run 075's
+layout, rebuilt as run 079 without these diodes, had four SRAM input nets
+over the limit, the worst at 261.6 against 200 on Metal4 in receive bank 1
+(``runs/079-sram-antenna-diodes.rst``). With them, run 080 has no SRAM gate
+over a limit, and one standard-cell net at 200.4 on Metal3, which the check
+fails and ``signoff/pending`` lists.
+Every input is served, clock, tied and BIST pins included, since a new route
+moves such faults from net to net. Each ECO round places a diode again where
+its repairs left an SRAM pin, or a gate that an SRAM output drives (a
+repeater on an SRAM output is one), without a diode of its net within 50 um,
+and routes those nets with the others that it changed; the final stage
+reports what is left without (``build/orizaba/final/sram_diodes.rpt``). In
+run 080 the first round placed 69, and every round placed one again at
+eight inputs at replay bank 2's west end, whose diodes legalization puts
+over 50 um from the pins (43 to 66 um north of them on the four nets read):
+those eight pins each have six diodes, and the final report lists them.
 
 After global routing, slew and setup are repaired on the global routes'
 parasitics at the slow corner, registers still under the setup margin with

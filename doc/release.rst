@@ -14,6 +14,13 @@ of this padded chip are its bond pads on TopMetal2. Our own check
 Metal5). Every other check of the sign-off and every one of our own checks
 passes on the release run.
 
+Release 1.1's layout has no antenna diodes at the SRAMs, and it was not
+measured with ``antenna_strict``, our own check added after it, which reads
+the GDS with the SRAMs' own layout and a driver counted only from the metal
+that joins it. Run 075's layout, built the same way from main, broke that
+check at four SRAM input nets, the worst at 261.6 against 200 on Metal4
+(run 079), so release 1.1's is likely to break it too.
+
 Release run
 -----------
 

@@ -398,6 +398,10 @@ netlist_reset,
 netlist_capture
 scan_capture      setup and hold slack of capture in the scan  1 ns of hold uncertainty, and the scan
                   mode are not negative at any corner          mode's constraints with ``scan_en`` high
+antenna_strict    no gate of the GDS, SRAMs' own layout        one gate whose 30 um Metal4 wire reaches
+                  included, breaks an antenna rule with a      its driver only through Metal5
+                  driver or diode counted only from the metal
+                  that joins it
 ================= ============================================ ==========================================
 
 ``scan_capture`` times capture in the scan mode, which no sign-off mode
@@ -454,6 +458,25 @@ core box, Metal1 holds the cells' rails, Metal2 to Metal5 the SRAMs' pins and
 their grid, TopMetal1 and TopMetal2 the straps, and every cut layer the via
 stacks. The classes only group the figures; pass and fail are judged on every
 segment and via as before.
+
+``antenna_strict`` (``tests/layout/antenna_strict.sh``) runs the kit's
+antenna deck on the final GDS, which holds the SRAMs' own layout, in a copy
+made at run time with two changes. A layer's ratio counts a driver's or
+diode's diffusion only when that layer and the ones below it join it to the
+gate, and every net is held to the ratios without a protection diode (200
+for the cumulative metal, 20 for the cumulative vias). The kit's deck counts
+a net as protected once any diffusion joins it through all layers, so a gate
+whose wire reaches its driver only through a higher metal passes it, and
+OpenROAD's ``check_antennas`` sees neither the metal nor the gates inside the
+SRAMs; the sign-off's antenna check passes such nets too. Each gate over a
+limit is reported once, on the first layer where it breaks the rule, with its
+cumulative ratio. A run took 21 to 22 minutes on the chip at four threads
+(runs 079 and 080). On run 079, run 075's layout rebuilt, it failed on eight
+gates inside the SRAMs, at four input nets, the worst at 261.6 against 200
+on Metal4 in receive bank 1; on run 080, with the SRAM antenna diodes, on
+one standard-cell net at 200.4 on Metal3 (``signoff/pending``). The bad input
+(``tests/layout/antenna_bad_gds.py``) fails it at 475 against 200 on Metal4,
+and the kit's own deck reports no item on the same input.
 
 ``routing_layers`` stands in for the sign-off's top-layer rule, which counts
 each signal port's pin on its bond pad (drawn by the kit on TopMetal2) as a net

@@ -10,43 +10,41 @@ received flits and scrubs the replay buffer of four 256x64 SRAMs, whose
 go-back-N protocol state is triple-voted. Two more SRAMs hold corrected flits
 for the host, and a memory BIST and 16 scan chains test the chip.
 
-<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 075, main's layout: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
+<img src="doc/orizaba_layout.png" width="420" alt="Routed chip of run 080, main's layout: SRAMs yellow, standard cells and routing purple, pad ring orange; metal fill hidden">
 
 **Main is ahead of release 1.1, and its layout passes every sign-off check
-apart from the `tool:` row, as release 1.1 does.** Commit 24772a3 mends
-three faults of the replay controller (RTL freeze, below), and the link layer
-bench tests each. Run 075 cloned the repository at 44074a7 into a new folder
-with an empty build folder, ran `make gds NUM_THREADS=8` on 2026-12-25 (12:50
-to 14:29), then `signoff run signoff/orizaba.toml -j 8 --record` (14:29 to
-15:16) and `make own-checks`. The verdict is
-`SIGNOFF OPEN orizaba (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
-DRC (no waiver), LVS, antennas, electrical, slack 60 of 60 (setup +0.214 ns
-at the slow corner, hold +0.071 ns at the fast corner), clocks (port skew at
-most 0.179 ns, 0.649 ns in the scan mode; clock slew 60.7 ps), IR drop (VSS
-0.580%, VDD 0.502%), power (111.44 mW), equivalence, gate-level simulation,
-crossings, the bench, coverage, mutants and the goals (die 2420 um) pass,
-and every one of our own checks passes (electromigration 0.757 of its
-limit). `record` does not apply to a run that records: run 075 wrote its
-figures to `runs/signoff.csv`, which held release 1.1's until then, and a
-second sign-off of the same build compared them (run 077, 15:17 to 16:04):
-`SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`,
-with `record` passing 22 of 22. The one
-open item is the sign-off's top-layer rule, the `tool:` row in
-`signoff/pending`, for which our own check `routing_layers` stands in; while
-it stands, the chip is not signed off.
-
-The layouts before run 075 failed on the receive clock trees (runs 068 and
-069) and on one SRAM data pin's slew (run 073). The clock tree stage now
-moves the lockup latches launched from a receive domain beside their
-launching flops before the tree is built (5dd48f3), splits a tree driver
-with more than eight loads (79b1a68), and the last ECO round sizes drivers
-up before its setup and hold repair (44074a7). The host credit path, which
-kept runs 061 to 065 from closing, meets setup from the place stage on
-(+0.218 ns), since the floorplan places its registers (e7a5aba).
-`runs/071-receive-tree-latches.rst` gives runs 071 to 075,
-`runs/067-host-credit-placement.rst` runs 067 to 069, and
-`runs/061-replay-mends-layout.rst` and `runs/065-held-die.rst` the runs
-before.
+apart from the `tool:` row, as release 1.1 does; one of our own checks,
+`antenna_strict`, fails on one standard-cell net at 200.4 against 200.**
+Commit 24772a3 mends three faults of the replay controller (RTL freeze,
+below), and the link layer bench tests each. Main's layout puts an antenna
+diode beside each SRAM input and beside each gate that an SRAM output drives
+(`flow/scripts/sram_diodes.tcl`). OpenROAD's antenna check, which the
+sign-off runs, sees neither the metal nor the gates inside the SRAMs, and
+measured on the GDS with a driver or diode counted only from the metal that
+joins it (our own check `antenna_strict`), run 075's layout broke the rule
+at four SRAM input nets, the worst at 261.6 against 200 on Metal4 in receive
+bank 1 (run 079, its rebuild). Run 080 laid the chip out with the diodes
+(commit 26d89d7, `make gds NUM_THREADS=8` on 2026-12-26 from the global-route
+stage on, with run 079's earlier stages, whose inputs are unchanged), and
+`antenna_strict` finds no SRAM gate over a limit on it. It fails on one
+standard-cell net, an input of `_45894_` at 200.4 against 200 on Metal3,
+which OpenROAD's check passes; `signoff/pending` lists it (Open items).
+The sign-off of run 080's build with `--record` (run 081, 12:58 to 13:40)
+gives `SIGNOFF OPEN orizaba (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record`.
+DRC (no waiver), LVS, antennas, electrical, slack 60 of 60 (setup
++0.285 ns at the slow corner, hold +0.070 ns at the fast corner), clocks
+(port skew at most 0.176 ns, 0.578 ns in the scan mode; clock slew
+62.5 ps), IR drop (VSS 0.596%, VDD 0.503%), power (111.52 mW), equivalence,
+gate-level simulation, crossings, the bench, coverage, mutants and the
+goals (die 2420 um) pass. Run 081 wrote its figures to `runs/signoff.csv`,
+which held run 075's until then. Our own checks pass but for
+`antenna_strict` (electromigration 0.832 of its limit). The open items are
+the sign-off's top-layer rule, the `tool:` row in `signoff/pending`, for
+which our own check `routing_layers` stands in, and the `antenna_strict`
+row; while they stand, the chip is not signed off.
+`runs/079-sram-antenna-diodes.rst` gives runs 079 to 081,
+`runs/071-receive-tree-latches.rst` runs 071 to 078, and the records before
+them the runs before.
 
 **Release 1.1 is the latest release, and it is not signed off.** Its
 release commit is 038c936. Run 058, its release run, cloned the repository
@@ -212,12 +210,17 @@ Each change was judged in a run (`doc/physical.rst` gives them in full):
   where hold is still short (runs 067 to 069). On the trees of runs 071 and
   072 the step moved nothing and put no chain.
 
+* An antenna diode stands beside each SRAM input and beside each gate that
+  an SRAM output drives, placed before the first global route and again by
+  each ECO round where its repairs left one without (run 080). Release
+  1.1 has none there, and its layout was not measured with `antenna_strict`.
+
 No script or patch of release 1.1's layout lies outside the flow: its ECO
 rounds are flow stages, and they ran again on the new layout.
 
 ## Pictures
 
-The picture is the routed GDS of run 075, main's layout (above), drawn by `flow/scripts/layout_picture.py`; release
+The picture is the routed GDS of run 080, main's layout (above), drawn by `flow/scripts/layout_picture.py`; release
 1.1's is in the history at its release commit. No signal crosses an SRAM. Its
 first global route, shared with run 030, is in `doc/orizaba_congestion.png`
 (`flow/scripts/congestion_picture.py`, drawn on run 030). The static drop of
@@ -281,7 +284,7 @@ sign-off. `make model` also needs `rumur` (Debian package).
 | `make link-layer-bench` | the link layer's unit bench at widths 32 and 16, with the directed scrub-window cases and the peer cases (time-out go-back, restart credit, scrubbing disabled) |
 | `make synth floorplan gpl place scan cts grt route final gds` | the flow stages (`gpl` is global placement, `place` its repair and legalization); each saves a database and restarts only when its inputs' content changes |
 | `make signoff` | the flow to GDS from a clean checkout, then the whole sign-off run and our own checks |
-| `make own-checks` | our own checks on the final database: scan shift, scan capture, memory BIST and four-state reset simulations of the final netlist, scan capture timing, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers |
+| `make own-checks` | our own checks on the final database: scan shift, scan capture, memory BIST and four-state reset simulations of the final netlist, scan capture timing, electromigration, utilization over the L, voted-copy spacing, decoder latency, signal routing layers, and the strict antenna check on the GDS (about 22 minutes) |
 | `make own-checks-negative` | each own check on a bad input, where it must fail |
 | `make views` | the hand-off views from the final database into `build/orizaba/handoff` (GDS, LEF abstract, Liberty at three corners, netlist, SPEF at three RC corners, the SDC of each mode), each read back once; `make views-check-negative` shows the read-back failing on damaged views |
 | `make pinout`, `make pinout-check` | `doc/pinout.rst` from the final database, and its check against the interface document's pin table (`make pinout-check-negative` for the bad inputs) |
@@ -303,22 +306,41 @@ synthesis (run 076); on 84a33bf, alone on the machine, 7:13 (run 078).
 
 ## Open items
 
-Main's layout, run 075, passes every sign-off check apart from the `tool:`
-row below, and every one of our own checks.
+Main's layout, run 080, passes every sign-off check apart from the `tool:`
+row below, and every one of our own checks but `antenna_strict`.
 
 `signoff/pending` lists the checks that stay open with their figure and
 cause, the sign-off's own checks under the tool's keys and ours under keys
-without a colon. It now holds one row:
+without a colon. It now holds two rows:
 
 * The sign-off's top-layer rule counts ports as well as wires, and the
   ports of this padded chip are its 47 bond pads, which the kit draws on
   TopMetal2. The rule therefore finds 47 nets above Metal5 on any layout of
   this chip, and cannot serve a chip whose ports are bond pads. The row stays
   as a `tool:` row in `signoff/pending` (tried again with signoff 1.6d on runs
-  028 to 044, 055, 058, 063, 068, 069, 071, 073 and 075), and our own check `routing_layers`, which reads the routed DEF
+  028 to 044, 055, 058, 063, 068, 069, 071, 073, 075 and 080), and our own check `routing_layers`, which reads the routed DEF
   and counts every signal wire and via, stands in for it.
+* Our own check `antenna_strict` fails on run 080's GDS on one net: an input
+  of `_45894_` (`sg13g2_and3_1`) at (888.3, 537.6) um reads 200.4 against
+  200 on Metal3, its Metal3 wire (ratio 191.6) reaching its driver only
+  through Metal4. OpenROAD's `check_antennas` passed that net after the route
+  and after each ECO route, so the flow placed no diode there. No SRAM gate
+  is over a limit. The flow has no step that reads the strict check's report
+  back, so a standard-cell net that OpenROAD's reading passes just under the
+  limit can stay over it in the GDS.
 
 Known weaknesses, not in the pending list because no check fails on them:
+
+* Eight inputs at replay bank 2's west end (`A_DIN[0]` to `A_DIN[2]`,
+  `A_BM[0]`, `A_BIST_DIN[0]`, `A_BIST_DIN[1]`, `A_BIST_BM[0]`,
+  `A_BIST_BM[1]`) have their diodes over 50 um away, where legalization puts
+  them (43 to 66 um north of the pins on the four nets read), so every ECO
+  round placed another and each ends with six (run 080). The strict antenna
+  check finds none of their gates over a limit, but the final stage's
+  report lists them (`build/orizaba/final/sram_diodes.rpt`).
+* The sign-off's antenna check is OpenROAD's, which does not see the SRAMs'
+  own metal and gates; only our own check `antenna_strict`, outside CI and
+  about 22 minutes long, judges the GDS so.
 
 * The host credit registers stand where the floorplan puts them, a corner
   given in microns (1409.28, 1171.80 um) from the place of the grant
@@ -328,9 +350,10 @@ Known weaknesses, not in the pending list because no check fails on them:
   global placement's timing-driven repair (`RSZ-2008`), so they are fixed
   until global placement has placed the logic round them.
 * The routed database misses hold before the ECO rounds, so release 1.1's
-  "hold met before ECO" does not hold for main: in run 072 by 0.318 ns at
-  the slow corner and 0.232 ns at the fast corner, at receive bank 1's BIST
-  data and address pins and the scrub capture registers (in run 067 at the
+  "hold met before ECO" does not hold for main: in run 080 by 0.50 ns at
+  the slow corner and 0.29 ns at the fast corner (run 075, without the SRAM
+  antenna diodes: 0.318 and 0.232 ns), at receive bank 1's BIST data and
+  address pins and the scrub capture registers (in run 067 at the
   host beat FIFO's read-pointer synchronizer, which meets hold before the
   rounds since the receive trees are built without the far lockup
   latches). The ECO rounds mend it; the stages before routing do not.
