@@ -1,4 +1,4 @@
-Runs 079 to 081: antenna diodes at the SRAMs, judged on the GDS
+Runs 079 to 082: antenna diodes at the SRAMs, judged on the GDS
 ================================================================
 
 The layout of commit df22c0b (run 075's chip) was reported to break the
@@ -116,3 +116,12 @@ every figure as in run 080's sign-off. Its 20 figures replace run 075's in
 +0.070233 ns (+0.071079), power 111.518 mW (111.442), timed endpoints 48,393
 (48,392) and excepted endpoints 4,186 (4,184); the rest are unchanged.
 ``runs/081-signoff-excerpt.txt`` holds its output and run 080's own checks.
+
+Run 082: a second sign-off against the recorded figures
+-------------------------------------------------------
+
+``signoff run signoff/orizaba.toml -j 8 --out build/signoff/orizaba-compare``
+on run 080's build, with run 081's figures in ``runs/signoff.csv`` (13:40 to
+14:20):
+``SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults``,
+with ``record`` passing 22 of 22 and every other check as in run 081.

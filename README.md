@@ -37,12 +37,15 @@ DRC (no waiver), LVS, antennas, electrical, slack 60 of 60 (setup
 62.5 ps), IR drop (VSS 0.596%, VDD 0.503%), power (111.52 mW), equivalence,
 gate-level simulation, crossings, the bench, coverage, mutants and the
 goals (die 2420 um) pass. Run 081 wrote its figures to `runs/signoff.csv`,
-which held run 075's until then. Our own checks pass but for
+which held run 075's until then, and a second sign-off of the same build
+compared them (run 082, 13:40 to 14:20):
+`SIGNOFF OPEN orizaba (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults`,
+with `record` passing 22 of 22. Our own checks pass but for
 `antenna_strict` (electromigration 0.832 of its limit). The open items are
 the sign-off's top-layer rule, the `tool:` row in `signoff/pending`, for
 which our own check `routing_layers` stands in, and the `antenna_strict`
 row; while they stand, the chip is not signed off.
-`runs/079-sram-antenna-diodes.rst` gives runs 079 to 081,
+`runs/079-sram-antenna-diodes.rst` gives runs 079 to 082,
 `runs/071-receive-tree-latches.rst` runs 071 to 078, and the records before
 them the runs before.
 
