@@ -75,3 +75,4 @@ run,date,commit_or_state,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 080,2026-12-26,"26d89d7 in a clean clone with run 079's stages up to the clock tree, make gds NUM_THREADS=8; sign-off and make own-checks",GDS and whole sign-off,0.285,0,0.070,0,0,953050,"10:32 to 12:16 from the global-route stage; 1,692 diodes at SRAM inputs and 384 at gates that SRAM outputs drive; overflow 0/0; route 0 violations, antenna repair 20 then 1 then 0 nets; routed before ECO setup +0.06, hold -0.50 slow and -0.29 fast; ECO rounds placed 69, 8, 8, 8 and 8 more SRAM diodes (8 replay bank 2 inputs with diodes over 50 um away); final +0.285/+0.070; sign-off (12:17 to 12:57) FAIL only on record against run 075's figures (excepted endpoints 4,186 against 4,184) beside the tool row: electrical 28 of 28, clocks 33 of 33 (port skew 0.176 ns, scan 0.578, clock slew 62.5 ps), slack 60 of 60 (+0.285289/+0.070233), DRC 0 without waiver, LVS 24 of 24, IR VSS 0.596% VDD 0.503%, power 111.52 mW; antenna_strict (12:43 to 13:05, after a first try that wrote no report) FAIL: one standard-cell net, 200.4 against 200 on Metal3 (_45894_), no SRAM gate over; own checks (12:58 to 13:29) 10 of 11, electromigration 0.832"
 081,2026-12-26,"run 080's build folder, signoff run signoff/orizaba.toml -j 8 --record --out build/signoff/orizaba-record",whole sign-off,0.285,0,0.070,0,0,953050,"12:58 to 13:40; OPEN, 28 passed, open routing (tool row), record not applicable; figures as run 080's, written to runs/signoff.csv"
 082,2026-12-26,"run 080's build folder, signoff run signoff/orizaba.toml -j 8 --out build/signoff/orizaba-compare",whole sign-off,0.285,0,0.070,0,0,953050,"13:40 to 14:20; OPEN, 29 passed, open routing (tool row); record 22 of 22 against the figures run 081 recorded; every other check as in run 081"
+083,2026-12-26,"ca4e89d in a clean clone, .ci/run with an empty HOME (15 threads)",CI,n/a,n/a,n/a,n/a,n/a,n/a,"14:20 to 14:27, 6:42, 9 of 9 steps passing (ci-signoff 6:42, gpl-scan 3:58, early 0:39, floorplan check 0:05), alone on the machine"

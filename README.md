@@ -45,7 +45,7 @@ with `record` passing 22 of 22. Our own checks pass but for
 the sign-off's top-layer rule, the `tool:` row in `signoff/pending`, for
 which our own check `routing_layers` stands in, and the `antenna_strict`
 row; while they stand, the chip is not signed off.
-`runs/079-sram-antenna-diodes.rst` gives runs 079 to 082,
+`runs/079-sram-antenna-diodes.rst` gives runs 079 to 082 (run 083 is CI),
 `runs/071-receive-tree-latches.rst` runs 071 to 078, and the records before
 them the runs before.
 
@@ -305,7 +305,9 @@ sign-off lane took 7:01. On 81d7b35, beside two flow runs, CI took 6:11 (run
 the floorplan that places the host credit registers, a clean clone with an
 empty HOME took 5:55 with all nine steps passing, alone on the machine (run
 070), and on dc60385, whose flow is run 075's, 5:37 beside that run's
-synthesis (run 076); on 84a33bf, alone on the machine, 7:13 (run 078).
+synthesis (run 076); on 84a33bf, alone on the machine, 7:13 (run 078); on
+ca4e89d, whose flow places the SRAM antenna diodes, alone on the machine,
+6:42 (run 083).
 
 ## Open items
 
