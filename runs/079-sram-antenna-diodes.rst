@@ -1,11 +1,12 @@
 Runs 079 to 082: antenna diodes at the SRAMs, judged on the GDS
 ================================================================
 
-The layout of commit df22c0b (run 075's chip) was reported to break the
-kit's antenna rule once measured on the GDS with the SRAMs' own layout and a
-driver counted only from the metal that joins it: receive bank 1's
-``A_ADDR[7]``, 263 against 200 on Metal4. The sign-off's antenna check
-(OpenROAD's ``check_antennas``) and the kit's own antenna deck pass it.
+Measured on the GDS with the SRAMs' own layout and a driver counted only
+from the metal that joins it, the layout of commit df22c0b (run 075's chip)
+breaks the kit's antenna rule at SRAM inputs, receive bank 1's the worst.
+The sign-off's antenna check, OpenROAD's ``check_antennas``, passed it (run
+075). The kit's own antenna deck was not run on it.
+
 These runs rebuilt that layout to measure it with our own check
 ``antenna_strict`` (commits ffd5f91 and 8580c41), then laid the chip out
 with an antenna diode beside each SRAM input and beside each gate that an
@@ -34,8 +35,8 @@ Ant.b_Metal3        207.6        (1134.5, 615.8) in replay bank 1
 Ant.b_Metal4        201.4        (817.8, 1209.7) in receive bank 1
 =================== ============ =========================================
 
-The report gives gates, not nets: the first row is the fault that was
-reported (263 there; the ratio that this check reads is 261.6).
+The report gives gates, not nets; each row is two gates 1.6 to 2.0 um
+apart with the same ratio.
 
 Run 080: diodes at the SRAMs
 ----------------------------
